@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case,
+and the plan was changed before the RTL was written. None of the covering
+tests or runs has been made yet, so every row is open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 18 12
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Registers at edges 0 to 6 put a hit's response on the pins in cycle 7,
+       one over the limit.
+     - high
+     - Latency counted pin to pin. The four-way merge and concatenation feed
+       the response register at edge 5, and the multiple-hit check sits
+       beside the tag compare.
+     - ``test=workload`` (hit latency figure and an assertion on every hit)
+     - open (not yet run)
+   * - R2
+     - Skid buffers with arbitration after acceptance stayed full under load,
+       and accepted hits took 8 cycles or more.
+     - high
+     - ``req_ready`` is the registered grant of the next slot. An install
+       reserves its slot a cycle ahead, I and D alternate, and an accepted
+       request never waits.
+     - ``test=workload`` (lookup rate 100 %, hit latency)
+     - open (not yet run)
+   * - R3
+     - Two D misses on one page joined one walk whose install carried one
+       response, so the second was never answered.
+     - high
+     - A walk holds at most one I and one D requester, both answered from the
+       install slot. A further same-port miss answers retry.
+     - ``test=collisions`` (three same-page misses from one port and one from
+       the other)
+     - open (not yet run)
+   * - R4
+     - An APB reset returned the base to its default, the core loaded it, and
+       later walks answered done from the wrong directory.
+     - high
+     - The core owns the configuration in use. An APB reset leaves it alone
+       and the APB registers are refilled from it.
+     - ``test=reset_apb``
+     - open (not yet run)
+   * - R5
+     - A hint had no result format, no dropped status and no way to wait for
+       ``hint_rsp_ready`` inside a pipeline that cannot stall.
+     - medium
+     - One hint and one page at a time, one result per page held until taken,
+       with the statuses page, last, dropped and error.
+     - ``test=hint``
+     - open (not yet run)
+   * - R6
+     - The hint port's parity covered the frame's own bytes and was
+       regenerated after the merge, so a merge fault left with good parity.
+     - medium
+     - The frame's parity is stored and carried in the real address's lanes
+       and both ports use them. ``hint_rsp_frame_par`` has six bits.
+     - ``test=errors`` (merge-parity injection seen on the L1 and hint ports)
+     - open (not yet run)
+   * - R7
+     - A walk that read the old leaf before a purge installed it after
+       initialization had passed its set. The walk cache had the same hole.
+     - medium
+     - Walks in flight at a purge install nothing in the TLB or the walk cache
+       and answer retry.
+     - ``test=purge`` (purge during a walk, retried request checked against
+       the changed table)
+     - open (not yet run)
+   * - R8
+     - Synchronous resets act two or three edges after the pin falls, and a
+       ready could rise meanwhile and accept a transfer into logic being
+       reset.
+     - medium
+     - Each ready output is gated by its raw reset pin through one gate,
+       bounded as an asynchronous path. The flow's cell list allows scan flops
+       and clock gates.
+     - ``test=reset_core``, ``test=reset_apb`` (a request in the cycle the
+       reset falls and in the first cycle after it ends)
+     - open (not yet run)
+   * - R9
+     - The stack of bands was 152 um high before halos, taller than a core of
+       about 150 um.
+     - medium
+     - Rows, gap and north band take 112 um and the south band the rest, 34
+       to 38 um.
+     - placement run (placed utilization), floorplan check in CI
+     - open (not yet run)
+   * - R10
+     - The walk step's 64-bit add and residue check came to about 1,250 ps
+       against a 1,111 ps period at SS.
+     - medium
+     - The sum is registered and its residue checked in the next stage, beside
+       the lockstep compare. The request still leaves at edge 4.
+     - placement run (timing at SS), ``test=workload`` (walk step figure)
+     - open (not yet run)
+
+The review also checked and found sound the south pin count and pitch, the
+sensor's distance from the center, four slices within the width, the index
+and SRAM-read stages at SS, the port budgets, the port-register skew, the
+drop at the planned bump pitch and strap cover, the 3-bit L2 id for six slots,
+and the cell and SLVT estimates.
+
+Second review
+-------------
+
+A second review of the plan worked through hazards that cross the units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 32 22 12
+
+   * - case
+     - failing case
+     - rule adopted
+     - covered by
+     - status
+   * - 1
+     - Flat synthesis can merge the two identical walkers into one, and the
+       lockstep compare then checks one copy against itself.
+     - Each walker stays its own hierarchy through synthesis and repair, with
+       no logic shared. A script checks that the final netlist holds two
+       complete walkers with equal flop counts.
+     - ``scripts/check_walkers.py`` on the final netlist
+     - open (not yet run)
+   * - 2
+     - A lookup already in the pipeline when a purge is accepted misses and
+       starts a walk. The walk cache still holds the old table origin, and
+       the walk reinstalls the stale translation after initialization.
+     - From purge acceptance until initialization ends a miss allocates no
+       walk and answers retry.
+     - ``test=purge``, Murphi pipeline model
+     - open (not yet run)
+   * - 3
+     - With overlapping resets each configuration copy waits to be restored
+       from the other, and neither ever becomes valid.
+     - Each copy has a valid flag. A copy is restored from the other only if
+       that one is valid, and otherwise takes the reset values. The APB side
+       answers the core at once, the core answers the APB only when valid.
+     - ``test=reset_overlap``
+     - open (not yet run)
+   * - 4
+     - A fault on one array's address pins reads another set's word, whose
+       ECC and parity are clean, and returns that set's frame as done.
+     - Every tag and data word stores the parity of its set index, which is
+       compared with the request's index parity on the hit way.
+     - ``test=errors`` (index-parity injection)
+     - open (not yet run)
+   * - 5
+     - A request with VA bits 63 to 57 set can match a tag, which holds only
+       bits 56 to 20, and hit instead of faulting.
+     - The front end checks those bits and answers fault whatever the TLB
+       holds, with the hit forced off. A hint drops such a page, including a
+       region that counts past bit 56.
+     - ``test=miss``, ``test=hint``
+     - open (not yet run)
+   * - 6
+     - The directory base takes two APB writes, and a walk between them reads
+       from a mixed address.
+     - The base is held in the APB registers and reaches the core only with a
+       purge, while the ports are closed, or with the reload after a core
+       reset.
+     - ``test=purge``, ``test=reset_core``
+     - open (not yet run)

@@ -1,0 +1,502 @@
+Pickaxe-MMU design specification
+================================
+
+Pickaxe-MMU is the second-level TLB and page-walk unit of one core. It
+answers translation requests from the core's instruction and data L1 TLBs,
+walks a five-level radix page table held in the L2 cache when it misses, and
+translates region-eviction hints for the L2 controller. Every storage and
+datapath element is checked. The arrays carry SEC-DED, parity runs through the
+lookup datapath to the response pins, the next-address adders of the walkers
+are residue-checked with the address parity predicted, and two identical
+walkers run each walk in lockstep.
+
+The block is one level, ``pickaxe_mmu``, implemented flat in ASAP7 at
+900 MHz. It holds about 50,000 cells around 16 TLB arrays
+(``fakeram_256x64``), two walk-cache arrays (``fakeram7_128x64``) and the
+thermal and droop sensor ``td_sensor``. What the ports and registers do is
+stated in the interface specification, which a bench can be written from.
+This document describes how the block is built.
+
+Function
+--------
+
+The TLB has 8 ways by 256 sets of 4 KB pages, each way a tag array and a
+data array, and each word a (64,57) SEC-DED codeword. Both L1 ports share one
+lookup pipeline that starts one lookup per cycle, less a cycle for each
+install. A hit is answered from the pipeline. A miss is handed to the miss
+handler, which starts a walk, joins the request to a walk of the same page
+already running, or answers retry.
+
+A walk reads the directory entry of the request's address space at the
+configured directory base plus eight times the ASID, then the five levels
+indexed by virtual address bits 56 to 48, 47 to 39, 38 to 30, 29 to 21 and
+20 to 12. Levels 3 and 2 can end in a 1 GB or 2 MB leaf, which is split into
+the 4 KB page of the request when it is installed. A walk cache of 128
+entries keeps the level-2 table origin of recently walked 1 GB regions and
+lets a walk skip the directory and the top three levels. Walks of up to
+``WALK_SLOTS`` pages run at once (4 in this design, 2 to 6 accepted).
+
+Hints from the L2 controller name a region of pages. The hint unit looks them
+up one page at a time in pipeline slots that the L1 ports leave idle, and a
+miss ends the hint instead of starting a walk. Configuration, checker
+enables, error injection, the error log, the counters and the sensor
+controls sit behind an APB port on their own clock.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - item
+     - value
+   * - ``clk``
+     - Core clock, 1.111 ns (900 MHz) in mode ``func``.
+   * - ``pclk``
+     - APB and sensor clock, 10 ns (100 MHz), asynchronous to ``clk``.
+   * - modes
+     - ``func``, and ``shift`` with both clocks at 10 ns.
+   * - ``rst_n``
+     - Core reset, active low, through a two-flop reset synchronizer on
+       ``clk``.
+   * - ``presetn``
+     - APB reset, active low, through a two-flop reset synchronizer on
+       ``pclk``.
+   * - supplies
+     - ``VDD`` and ``VSS``, and ``VDD_SNS`` for the sensor alone.
+   * - corners
+     - Setup at SS (0.63 V, 100 C), hold at SS and FF. Clock uncertainty
+       30 ps for setup and 8 ps for hold.
+
+Port budgets, in and out, are 445 ps for the L1 ports, 500 ps for the hint
+port, 610 ps for the L2 port and 5 ns for the APB and ``pm_`` ports and for
+every port in mode ``shift``. Every port is driven by ``BUFx2_ASAP7_75t_R``
+and loaded with 5 fF. The locked limits of the sign-off configuration hold
+these figures.
+
+Every flop has a synchronous, active-high reset from its domain's
+synchronizer, because the ASAP7 scan flops have neither set nor clear. A
+synchronous reset acts two or three edges after the pin falls, so each ready
+output is the AND of its registered grant and the raw reset pin. These four
+gates are the only places where a raw reset meets logic outside the
+synchronizers, and their paths are bounded as asynchronous inputs.
+
+Only two things cross between the clock domains, the register access and
+configuration handshakes. Each is a four-phase request and acknowledge, both
+passed through ``pickaxe_synchronizer``, with the data held stable while the
+request is up.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - unit
+     - instance
+     - function
+   * - translate
+     - ``u_translate``
+     - Request front end and slot arbiter, lookup pipeline across the four
+       slices, miss handler and walk table, install, hint unit, array
+       initialization.
+   * - walk unit
+     - ``u_walk``
+     - Walkers ``u_walker_a`` and ``u_walker_b`` (module ``pickaxe_walker``),
+       the walk cache and its initialization, the L2 port.
+   * - control
+     - ``u_control``
+     - APB register file, configuration copies, error log and counters,
+       injection controls, the clock-domain handshakes and the sensor
+       interface.
+   * - sensor
+     - ``u_sensor``
+     - ``td_sensor`` black box on ``pclk``.
+   * - reset synchronizers
+     - ``u_core_reset``, ``u_apb_reset``
+     - Two flops each.
+
+The slot arbiter grants one pipeline slot per cycle. ``req_ready`` is the
+registered grant of the next slot, so an accepted request enters the
+pipeline at once and never waits behind another. An install reserves its
+slot a cycle ahead and drops both grants for it. A hint page takes a slot
+that no port was granted or that the granted port left unused.
+
+The miss handler keeps one entry per walk slot with the page, the set, the
+valid and uncorrectable ways seen by the miss, up to one I and one D
+requester, and flags for completing and purged. The install unit takes one
+walk end at a time, encodes the tag and data codewords, writes one way in its
+reserved slot, and answers the walk's requesters from the same slot.
+
+Walker A drives the L2 port and walker B only computes. The two are kept as
+separate instances through synthesis and repair with no logic shared between
+them, so that the lockstep compare checks two copies.
+
+SRAMs are reached only through ``pickaxe_tlb_ram`` and ``pickaxe_walk_ram``,
+clock gates only through ``pickaxe_clock_gate`` and synchronizers only through
+``pickaxe_synchronizer`` and ``pickaxe_reset_synchronizer``. Clock gates serve
+wide register groups that load rarely, which are the walk-slot state, the hint
+registers, the configuration copies and the error log.
+
+Pipelines
+---------
+
+A request on the pins in cycle 0 is captured at edge 0, and a value loaded at
+edge N is on the pins in cycle N + 1. The hit path registers at six edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 22 71
+
+   * - edge
+     - place
+     - work before the edge
+   * - 0
+     - south band, at the pins
+     - Request register. The slot was granted a cycle earlier. VA and ASID
+       parity are generated here, and a request with VA bits 63 to 57 set is
+       marked.
+   * - 1
+     - SRAM address pins
+     - Index and write data travel up the four slice channels. The SRAMs
+       capture address and write data at this edge, so the SRAM input latch
+       is this stage's register.
+   * - 2
+     - slice channel
+     - SRAM read and SEC-DED check and correction of all 16 words,
+       registered in the channel.
+   * - 3
+     - slice channel
+     - Tag compare with tag-parity, index-parity and multiple-hit checks.
+       Hit bits travel down the channel to the data row.
+   * - 4
+     - slice foot
+     - Two-way merge of the slice with parity. The miss handler decides a
+       lookup that did not hit and updates the walk table.
+   * - 5
+     - south band, at the pins
+     - Four-way merge across the slices, page-offset concatenation with
+       parity prediction and the concatenation check, status, response
+       register.
+
+The index stage and the SRAM read stage take an estimated 650 ps and 880 ps
+at SS. Both estimates rest on the fakeram abstract and on its timing model,
+which exists at the typical corner only.
+
+A walk step runs from an entry arriving on ``l2_rsp`` to the next fetch on
+``l2_req``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 93
+
+   * - edge
+     - work before the edge
+   * - 0
+     - Entry register.
+   * - 1
+     - Data parity check, entry decode, next index with its predicted parity.
+   * - 2
+     - Next-address add.
+   * - 3
+     - Residue check of the registered sum, lockstep compare of walkers A and
+       B, arbitration between walk slots for the L2 port.
+   * - 4
+     - Request register, on the pins in cycle 5.
+
+The residue check has its own cycle because the add and the check do not fit
+one period at SS. With an RVT clock-to-output of about 90 ps, a 64-bit add of
+about 400 ps and a mod-3 residue of about 550 ps, the compare, setup,
+uncertainty and derate bring the path to about 1,250 ps against 1,111 ps.
+
+Error handling
+--------------
+
+A single-bit array error is corrected in line and counted. A double-bit error
+makes its way miss, is logged, and makes that way the victim of the install
+that follows, so the bad word is overwritten by a good one. A tag-parity,
+index-parity, merge-parity or concatenation-parity error, or a multiple hit,
+answers error and is logged. The index parity stored in every tag and data
+word catches an address fault on one array that would return a frame from the
+wrong set with clean ECC and parity.
+
+An L2 response with a data parity error or ``l2_rsp_err`` repeats that fetch
+once, and a second failure ends the walk with error. A residue,
+address-parity or lockstep mismatch is logged and restarts the walk from the
+directory without the walk cache, at most twice, and a third mismatch ends
+the walk with error. Every checker has an enable and an error injection over
+APB, so each one can be exercised from the ports.
+
+An APB purge closes the ports until initialization ends. From the moment the
+core accepts it, a miss starts no walk, and walks in flight install nothing in
+the TLB or the walk cache and answer retry. The directory base is taken from
+the APB registers only at a purge or a core reset, while the ports are closed,
+so no walk sees half of a new base.
+
+Each reset acts on its own domain. A core reset abandons all work and reloads
+the core's configuration from the APB copy. An APB reset leaves the core's
+configuration alone and refills the APB copy from it. When the resets
+overlap, each copy is restored from the other only if that one is valid, and
+otherwise both take the reset values, so the two never wait on each other.
+
+Floorplan
+---------
+
+The macro area follows from the abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 22 18
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram_256x64``
+     - 16
+     - 16.72 x 42.0
+     - 11,236
+   * - ``fakeram7_128x64``
+     - 2
+     - 16.72 x 21.6
+     - 722
+   * - ``td_sensor``
+     - 1
+     - 12 x 12
+     - 144
+   * - total
+     -
+     -
+     - 12,102
+
+The logic is estimated at about 7,500 um2 after repair, to be confirmed by
+the first synthesis. At 54 % utilization, counting cells, taps and macros
+over the core, the core needs 19,602 / 0.54, about 36,300 um2. An aspect of
+1.6 to 1 makes it about 241 um wide and 150.6 um high. The outline is fixed at
+RTL freeze from the synthesized area.
+
+The arrays form four way-pair slices. Slice s holds ways 2s and 2s + 1 on
+either side of a vertical logic channel of about 16 um, with the array pins
+facing the channel (west array ``MY``, east array ``R0``). A slice is
+16.72 + 16 + 16.72, about 49.4 um wide, and four take 198 um. The remaining
+43 um of width leaves about 8.6 um between neighbouring slices and at each
+edge. The lower row holds the data arrays and the upper row the tag arrays,
+so that only the hit bits travel down to the data side and each slice sends
+one merged way south.
+
+From south to north the core is stacked as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - band
+     - height (um)
+     - contents
+   * - south band
+     - 34 to 38
+     - Port registers, arbitration and final merge under the I and D pins in
+       the west. Hint unit, both walkers and the two walk-cache arrays under
+       the hint and L2 pins in the east.
+   * - data row
+     - 42
+     - Data arrays of the eight ways, slice feet.
+   * - gap
+     - 20
+     - Sensor, channel logic crossing between the rows.
+   * - tag row
+     - 42
+     - Tag arrays of the eight ways.
+   * - north band
+     - 8
+     - APB logic, synchronizers, ``pm_`` registers.
+
+The rows, the gap and the north band take 42 + 20 + 42 + 8 = 112 um. Of the
+core height that leaves 38.6 um, and the south band keeps 34 to 38 um of it
+once the halo under the data row is taken. A walk-cache array is 21.6 um
+high, which leaves 12 to 16 um of cell rows beside it in the band.
+
+The sensor sits in the gap between slices 1 and 2, clear of every channel.
+With its 3 um cell keep-out it needs 18 um of the gap's 20 um. Its center lies
+on the core's vertical center line and 38.6 + 42 + 10 = 90.6 um above the
+south edge. The block center is 75.3 um above that edge, so the sensor lies
+about 15 um from the center, inside the 20 um that the power-management team
+asks for. The nearest channels, of slices 1
+and 2, stay about 12 um away on either side. No routing on M1 to M4 passes
+over the sensor.
+
+The south edge carries 592 pins, one every 0.41 um over the 241 um edge. They
+alternate between M5 and M7, so each layer carries 296 pins at about 0.81 um,
+which is 17 tracks of M5 (48 nm pitch) or 12 tracks of M7 (64 nm pitch) per
+pin. In pin order the I and D ports take the western 128 um and the hint and
+L2 ports the eastern 113 um, which places the lookup front end and the
+walkers under their own pins. Signal routing uses M1 to M7 and the pins M4 to
+M7, with M8 and M9 left to power.
+
+Clocking
+--------
+
+``clk`` enters at the north edge. A trunk on M6 and M7 runs south to tap
+buffers at the foot of each slice and along the south band. The SRAM clock
+pins hang on the register tree of their own channel rather than on a
+separate macro tree, so the SRAM capture at edge 1 and the channel registers
+around it share one balanced branch. The port registers under the south pins
+stay within 55 ps of their mean arrival at every corner.
+
+``pclk`` serves only the north band and the sensor, with one branch down to
+the sensor in the gap. The clock gates are ``ICGx1_ASAP7_75t_R`` cells behind
+``pickaxe_clock_gate``. In mode ``shift`` both clocks run at 10 ns through the
+same trees.
+
+Power
+-----
+
+Power straps run on M8 and M9 only, with rails on M1 and M2 and via stacks
+between them. The straps cover about 40 % of M8 and M9. ``VDD`` and ``VSS``
+are fed at bump sites on a 40 um pitch, aligned so that one site falls over
+the block center, and the sites are given to sign-off as power sources. The
+site over the center is the dedicated ``VDD_SNS`` bump. ``VDD_SNS`` runs on
+its own M8 and M9 straps from that bump down to the sensor, and the main grid
+is cut around them. The sensor's ``VSS`` is the main ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - net
+     - static drop
+     - load taken
+   * - ``VDD``
+     - 2.5 %
+     - 4 mW for each of the 16 TLB arrays and 2.5 mW for each walk-cache
+       array (69 mW in all), and the cells at the workload's activity
+   * - ``VSS``
+     - 2.5 %
+     - the same
+   * - ``VDD_SNS``
+     - 2 %
+     - 0.5 mW for the sensor
+
+At the 0.7 V of the typical corner, where static drop is judged, the arrays
+alone draw about 99 mA from ``VDD`` and 2.5 % is 17.5 mV. The macro powers are
+taken as given, not from a characterized model. The feed of ``VDD_SNS`` is
+described in the integration notes.
+
+Test
+----
+
+Every flip-flop is a scan flop. There are eight ``clk`` chains on
+``scan_in[7:0]`` and ``scan_out[7:0]`` and one ``pclk`` chain on
+``scan_in[8]`` and ``scan_out[8]``, stitched in placement order. Every clock
+gate takes ``scan_en`` on its test enable, so the gated registers shift. The
+platform's default list of cells not to use bars ``SDF*`` and ``ICG*``, so the
+flow replaces it with a list that keeps the platform's other entries and
+allows those two. A simulation of the shifted netlist passes a pattern through
+every chain.
+
+Verification plan
+-----------------
+
+The interface specification and a Python reference model (in ``model/``) come
+before the RTL. The model implements the interface specification at the level
+of transactions and gives the bench its expected responses, results and
+register contents. The self-checking testbench is written from the interface
+specification by an engineer other than the RTL's author. It runs as eleven
+runs, selected by name, which together take less than 40 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - covers
+   * - ``test=workload``
+     - Both L1 ports valid in every cycle with hits and installs
+       interleaved. Prints ``FIGURE lookup_rate_pct``,
+       ``FIGURE hit_latency_cycles`` and ``FIGURE walk_step_cycles``, asserts
+       the latency of every hit, and gives the activity for power.
+   * - ``test=miss``
+     - Walks of every shape, with and without a walk-cache hit, 1 GB and
+       2 MB leaves, every fault, L2 responses out of order and with
+       ``l2_req_ready`` low, all walk slots busy, victim choice.
+   * - ``test=hint``
+     - Regions that hit throughout, a miss in mid-region, a region counting
+       past VA bit 56, ``hint_rsp_ready`` held low, hints beside L1 traffic.
+   * - ``test=errors``
+     - Every injection with its expected outcome at the ports, log and
+       counters, some with their checker disabled, log overflow, counter
+       saturation, L2 errors twice on one fetch, a walk that mismatches three
+       times.
+   * - ``test=reset_core``
+     - ``rst_n`` in mid-traffic with walks, completions and a hint in flight,
+       a request in the cycle the reset falls and in the first cycle after it
+       ends, an APB access to a core register during the reset, the reload
+       of a base written without a purge.
+   * - ``test=reset_apb``
+     - ``presetn`` in mid-traffic with every translation after it checked, an
+       APB access in the first cycle after the reset ends, the refill of the
+       registers, the sensor restart.
+   * - ``test=reset_overlap``
+     - Both resets overlapping and staggered in both orders, and power-on,
+       with the configuration of both copies checked afterwards.
+   * - ``test=purge``
+     - Purges with walks in flight and lookups in the pipeline, a page table
+       changed before the purge, a new directory base taking effect, STATUS
+       during and after.
+   * - ``test=apb``
+     - Every register, field, access type and reset value, unmapped offsets,
+       wait states on core registers, sensor control and the ``pm_`` port.
+   * - ``test=collisions``
+     - Each row of the interface specification's table of meeting requests,
+       among them three same-page misses from one port with one from the
+       other.
+   * - ``test=random``
+     - Constrained random traffic on all ports against the reference model,
+       with random L2 latency and order.
+
+Two Murphi models, one of the walk messages and one of the lookup pipeline
+with its walk slots and installs, are checked by ``make model`` outside CI.
+Their scope and what they leave out are described in the model notes
+(``doc/models.rst``), and each counterexample they find becomes a bench case.
+
+Sign-off
+--------
+
+The design is signed off by ``signoff run signoff/pickaxe_mmu.toml``, which
+includes the locked limits ``signoff/pickaxe_mmu.limits.toml``. It runs the
+bench on the RTL and the netlists with coverage and mutants, equivalence,
+clock-domain crossings, setup and hold in modes ``func`` and ``shift`` at SS
+and FF with extracted parasitics and 5 % OCV, port budgets and skew at the
+port registers, slew, capacitance and fanout, placement, routing, the power
+grid, static IR drop, DRC and LVS.
+
+The project's own scripts cover what the command does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - script
+     - target
+   * - scan shift simulation
+     - A pattern passes through each of the nine chains.
+   * - four-state reset simulation (Icarus)
+     - No control output is unknown after reset.
+   * - floorplan check
+     - Utilization, sensor keep-out and its routing blockage, pin sides,
+       macro orientation, chains and routing layers of the placed design.
+   * - ``VDD_SNS`` drop
+     - Static drop of the sensor supply within its budget.
+   * - SLVT share
+     - SLVT cells at most 35 % of all cells.
+   * - ``scripts/check_walkers.py``
+     - The final netlist holds two complete walkers with equal flop counts.
+
+CI runs ``signoff run --only lock,design,bench``, the flow through global
+placement, the floorplan check and ``signoff run --early`` on every landing.
+``make signoff`` rebuilds the block from a clean checkout to GDS and runs the
+command and the scripts. A target that is not yet met stands in
+``signoff/pending`` with its figure. None of these runs has been made yet, and
+every figure in this document is a plan or an estimate.
