@@ -1,0 +1,795 @@
+`timescale 1ns/1ps
+
+module pickaxe_tb;
+  import pickaxe_tb_pkg::*;
+
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n;
+  logic presetn;
+
+  logic        itlb_req_valid;
+  logic        itlb_req_ready;
+  logic [63:0] itlb_req_va;
+  logic [11:0] itlb_req_asid;
+  logic [3:0]  itlb_req_id;
+  logic        itlb_rsp_valid;
+  logic [3:0]  itlb_rsp_id;
+  logic [51:0] itlb_rsp_ra;
+  logic [6:0]  itlb_rsp_ra_par;
+  logic [7:0]  itlb_rsp_attr;
+  logic        itlb_rsp_attr_par;
+  logic [1:0]  itlb_rsp_status;
+
+  logic        dtlb_req_valid;
+  logic        dtlb_req_ready;
+  logic [63:0] dtlb_req_va;
+  logic [11:0] dtlb_req_asid;
+  logic [3:0]  dtlb_req_id;
+  logic        dtlb_rsp_valid;
+  logic [3:0]  dtlb_rsp_id;
+  logic [51:0] dtlb_rsp_ra;
+  logic [6:0]  dtlb_rsp_ra_par;
+  logic [7:0]  dtlb_rsp_attr;
+  logic        dtlb_rsp_attr_par;
+  logic [1:0]  dtlb_rsp_status;
+
+  logic        hint_req_valid;
+  logic        hint_req_ready;
+  logic [51:0] hint_req_vpn;
+  logic [7:0]  hint_req_pages;
+  logic [11:0] hint_req_asid;
+  logic        hint_rsp_valid;
+  logic        hint_rsp_ready;
+  logic [39:0] hint_rsp_frame;
+  logic [5:0]  hint_rsp_frame_par;
+  logic [1:0]  hint_rsp_status;
+
+  logic        l2_req_valid;
+  logic        l2_req_ready;
+  logic [63:0] l2_req_addr;
+  logic [7:0]  l2_req_addr_par;
+  logic [2:0]  l2_req_id;
+  logic        l2_rsp_valid;
+  logic [2:0]  l2_rsp_id;
+  logic [63:0] l2_rsp_data;
+  logic [7:0]  l2_rsp_data_par;
+  logic        l2_rsp_err;
+
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  logic       pm_valid;
+  logic [9:0] pm_temp;
+  logic [7:0] pm_droop;
+
+  logic [8:0] scan_out;
+
+  pickaxe_mmu dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .pclk               (pclk),
+    .presetn            (presetn),
+    .itlb_req_valid     (itlb_req_valid),
+    .itlb_req_ready     (itlb_req_ready),
+    .itlb_req_va        (itlb_req_va),
+    .itlb_req_asid      (itlb_req_asid),
+    .itlb_req_id        (itlb_req_id),
+    .itlb_rsp_valid     (itlb_rsp_valid),
+    .itlb_rsp_id        (itlb_rsp_id),
+    .itlb_rsp_ra        (itlb_rsp_ra),
+    .itlb_rsp_ra_par    (itlb_rsp_ra_par),
+    .itlb_rsp_attr      (itlb_rsp_attr),
+    .itlb_rsp_attr_par  (itlb_rsp_attr_par),
+    .itlb_rsp_status    (itlb_rsp_status),
+    .dtlb_req_valid     (dtlb_req_valid),
+    .dtlb_req_ready     (dtlb_req_ready),
+    .dtlb_req_va        (dtlb_req_va),
+    .dtlb_req_asid      (dtlb_req_asid),
+    .dtlb_req_id        (dtlb_req_id),
+    .dtlb_rsp_valid     (dtlb_rsp_valid),
+    .dtlb_rsp_id        (dtlb_rsp_id),
+    .dtlb_rsp_ra        (dtlb_rsp_ra),
+    .dtlb_rsp_ra_par    (dtlb_rsp_ra_par),
+    .dtlb_rsp_attr      (dtlb_rsp_attr),
+    .dtlb_rsp_attr_par  (dtlb_rsp_attr_par),
+    .dtlb_rsp_status    (dtlb_rsp_status),
+    .hint_req_valid     (hint_req_valid),
+    .hint_req_ready     (hint_req_ready),
+    .hint_req_vpn       (hint_req_vpn),
+    .hint_req_pages     (hint_req_pages),
+    .hint_req_asid      (hint_req_asid),
+    .hint_rsp_valid     (hint_rsp_valid),
+    .hint_rsp_ready     (hint_rsp_ready),
+    .hint_rsp_frame     (hint_rsp_frame),
+    .hint_rsp_frame_par (hint_rsp_frame_par),
+    .hint_rsp_status    (hint_rsp_status),
+    .l2_req_valid       (l2_req_valid),
+    .l2_req_ready       (l2_req_ready),
+    .l2_req_addr        (l2_req_addr),
+    .l2_req_addr_par    (l2_req_addr_par),
+    .l2_req_id          (l2_req_id),
+    .l2_rsp_valid       (l2_rsp_valid),
+    .l2_rsp_id          (l2_rsp_id),
+    .l2_rsp_data        (l2_rsp_data),
+    .l2_rsp_data_par    (l2_rsp_data_par),
+    .l2_rsp_err         (l2_rsp_err),
+    .apb_psel           (apb_psel),
+    .apb_penable        (apb_penable),
+    .apb_pwrite         (apb_pwrite),
+    .apb_paddr          (apb_paddr),
+    .apb_pwdata         (apb_pwdata),
+    .apb_prdata         (apb_prdata),
+    .apb_pready         (apb_pready),
+    .apb_pslverr        (apb_pslverr),
+    .pm_valid           (pm_valid),
+    .pm_temp            (pm_temp),
+    .pm_droop           (pm_droop),
+    .scan_en            (1'b0),
+    .scan_in            (9'd0),
+    .scan_out           (scan_out)
+  );
+
+  pickaxe_l1_port #(.PORT(0)) u_itlb (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req_valid    (itlb_req_valid),
+    .req_ready    (itlb_req_ready),
+    .req_va       (itlb_req_va),
+    .req_asid     (itlb_req_asid),
+    .req_id       (itlb_req_id),
+    .rsp_valid    (itlb_rsp_valid),
+    .rsp_id       (itlb_rsp_id),
+    .rsp_ra       (itlb_rsp_ra),
+    .rsp_ra_par   (itlb_rsp_ra_par),
+    .rsp_attr     (itlb_rsp_attr),
+    .rsp_attr_par (itlb_rsp_attr_par),
+    .rsp_status   (itlb_rsp_status)
+  );
+
+  pickaxe_l1_port #(.PORT(1)) u_dtlb (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req_valid    (dtlb_req_valid),
+    .req_ready    (dtlb_req_ready),
+    .req_va       (dtlb_req_va),
+    .req_asid     (dtlb_req_asid),
+    .req_id       (dtlb_req_id),
+    .rsp_valid    (dtlb_rsp_valid),
+    .rsp_id       (dtlb_rsp_id),
+    .rsp_ra       (dtlb_rsp_ra),
+    .rsp_ra_par   (dtlb_rsp_ra_par),
+    .rsp_attr     (dtlb_rsp_attr),
+    .rsp_attr_par (dtlb_rsp_attr_par),
+    .rsp_status   (dtlb_rsp_status)
+  );
+
+  pickaxe_hint_port u_hint (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .req_valid     (hint_req_valid),
+    .req_ready     (hint_req_ready),
+    .req_vpn       (hint_req_vpn),
+    .req_pages     (hint_req_pages),
+    .req_asid      (hint_req_asid),
+    .rsp_valid     (hint_rsp_valid),
+    .rsp_ready     (hint_rsp_ready),
+    .rsp_frame     (hint_rsp_frame),
+    .rsp_frame_par (hint_rsp_frame_par),
+    .rsp_status    (hint_rsp_status)
+  );
+
+  pickaxe_l2_responder u_l2 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req_valid    (l2_req_valid),
+    .req_ready    (l2_req_ready),
+    .req_addr     (l2_req_addr),
+    .req_addr_par (l2_req_addr_par),
+    .req_id       (l2_req_id),
+    .rsp_valid    (l2_rsp_valid),
+    .rsp_id       (l2_rsp_id),
+    .rsp_data     (l2_rsp_data),
+    .rsp_data_par (l2_rsp_data_par),
+    .rsp_err      (l2_rsp_err)
+  );
+
+  pickaxe_apb_master u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // clocks
+  real period_ns = 1.111;
+  real clk_high_ns;
+  real clk_low_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns) clk = 1;
+      #(clk_high_ns) clk = 0;
+    end
+  end
+
+  // pclk starts at an odd offset so the two clocks never line up
+  initial begin
+    #3.7;
+    forever begin
+      pclk = 1;
+      #5.0 pclk = 0;
+      #5.0;
+    end
+  end
+
+  longint unsigned pcycle = 0;
+  longint unsigned watchdog_limit = 60000;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", cycle));
+    end
+  end
+
+  always @(posedge pclk) begin
+    pcycle <= pcycle + 1;
+  end
+
+  // no transfer while a reset is low
+  always @(posedge clk or negedge clk) begin
+    if (rst_n === 1'b0 && (itlb_req_ready === 1'b1 || dtlb_req_ready === 1'b1 || hint_req_ready === 1'b1)) begin
+      fail("a request ready is high while rst_n is low");
+    end
+  end
+
+  // grants, one port at a time and in the arbiter's order
+  int granted_last = -1;
+  int grant_expected = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      granted_last = -1;
+      grant_expected = -1;
+    end else begin
+      if (itlb_req_ready && dtlb_req_ready) begin
+        fail("itlb_req_ready and dtlb_req_ready high in the same cycle");
+      end
+      if (itlb_req_ready || dtlb_req_ready) begin
+        if (grant_expected >= 0 && int'(dtlb_req_ready) != grant_expected) begin
+          fail($sformatf("%s granted, the arbiter order gives the other port", dtlb_req_ready ? "dtlb" : "itlb"));
+        end
+        granted_last = int'(dtlb_req_ready);
+      end
+      if (itlb_req_valid != dtlb_req_valid) begin
+        grant_expected = int'(dtlb_req_valid);
+      end else begin
+        grant_expected = (granted_last < 0) ? -1 : 1 - granted_last;
+      end
+    end
+  end
+
+  always @(posedge pclk or negedge pclk) begin
+    if (presetn === 1'b0 && apb_pready === 1'b1) begin
+      fail("apb_pready is high while presetn is low");
+    end
+  end
+
+  always @(negedge rst_n) begin
+    resident.delete();
+    epoch++;
+  end
+
+  // sensor readings on the pm_ port
+  logic [9:0] previous_temp;
+  logic [7:0] previous_droop;
+  logic [9:0] stimulus_temp;
+  logic [7:0] stimulus_droop;
+  bit pm_seen = 0;
+  bit pm_pulsed = 0;
+  int pm_pulses = 0;
+
+  always @(posedge pclk) begin
+    pm_pulsed <= presetn && pm_valid;
+    if (presetn) begin
+      if (pm_valid) begin
+        if (!((pm_temp == stimulus_temp && pm_droop == stimulus_droop)
+              || (pm_temp == previous_temp && pm_droop == previous_droop))) begin
+          fail($sformatf("pm_ reading %0d/%0d, sensor set to %0d/%0d", pm_temp, pm_droop, stimulus_temp,
+                         stimulus_droop));
+        end
+        if (pm_pulsed) begin
+          fail("pm_valid high for two pclk cycles");
+        end
+        pm_seen <= 1;
+        pm_pulses <= pm_pulses + 1;
+      end else if (pm_seen && ($changed(pm_temp) || $changed(pm_droop))) begin
+        fail("pm_temp or pm_droop changed between pulses");
+      end
+    end else begin
+      pm_seen <= 0;
+    end
+  end
+
+  // workload window
+  bit window_active = 0;
+  int window_cycles = 0;
+  int window_accepted = 0;
+  int window_installs = 0;
+  int window_gaps = 0;
+
+  always @(posedge clk) begin
+    if (window_active) begin
+      window_cycles++;
+      if (!(itlb_req_valid && dtlb_req_valid)) begin
+        window_gaps++;
+      end
+      window_accepted += int'(itlb_req_valid && itlb_req_ready) + int'(dtlb_req_valid && dtlb_req_ready);
+      if (itlb_req_valid && dtlb_req_valid && !itlb_req_ready && !dtlb_req_ready) begin
+        window_installs++;
+      end
+
+    end
+  end
+
+  // sequencer
+  logic [COMMAND_BITS-1:0] commands[COMMAND_LINES];
+  logic [MEMORY_BITS-1:0] memory_lines[MEMORY_LINES];
+  command_t command;
+  int pc = 0;
+  logic [31:0] captured = '0;
+  int l2_mark = 0;
+
+  task automatic wait_sync(input int limit);
+    int waited = 0;
+    while (outstanding != 0 || hints_open != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d requests and %0d hints still open after %0d cycles (command %0d)", outstanding,
+                       hints_open, waited, pc));
+      end
+    end
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error);
+    u_apb.access(write, address, data, read_data, error);
+  endtask
+
+  task automatic pulse_reset(input bit core, input bit apb, input logic [63:0] timing);
+    fork
+      if (core) begin
+        #(real'(timing[15:0]) * 0.1);
+        rst_n = 0;
+        #(real'(timing[31:16]) * 0.1);
+        rst_n = 1;
+      end
+      if (apb) begin
+        #(real'(timing[47:32]) * 0.1);
+        presetn = 0;
+        #(real'(timing[63:48]) * 0.1);
+        presetn = 1;
+      end
+    join
+  endtask
+
+  task automatic push_request(input command_t c);
+    request_t request;
+    request.va = c.a;
+    request.asid = c.asid;
+    request.id = c.id;
+    request.status = c.status;
+    request.frame = c.frame;
+    request.alternate = c.alternate;
+    request.attr = c.attr;
+    request.flags = c.flags;
+    request.l2_min = int'(c.count);
+    request.l2_max = int'(c.limit);
+    request.l2_start = l2_requests;
+    request.answered = 0;
+    request.source = pc;
+    if (c.flags[REQUEST_NOT_RESIDENT]) begin
+      resident.delete(page_key(c.a, c.asid));
+    end
+    outstanding++;
+    if (c.port == 0) begin
+      queue_i.push_back(request);
+    end else begin
+      queue_d.push_back(request);
+    end
+  endtask
+
+  task automatic push_hint(input command_t c);
+    hint_t hint;
+    command_t next;
+    hint.vpn = c.a[51:0];
+    hint.pages = c.count[7:0];
+    hint.asid = c.asid;
+    hint.ready_delay = int'(c.limit);
+    hint.directed = 1;
+    hint.source = pc;
+    next = commands[pc + 1];
+    while (next.opcode == OP_HINT_RESULT) begin
+      hint_expected.push_back('{status: next.status, frame: next.frame});
+      pc++;
+      next = commands[pc + 1];
+    end
+    hints_open++;
+    hint_queue.push_back(hint);
+  endtask
+
+  task automatic random_hints();
+    hint_t hint;
+    int index;
+    while (random_remaining > 0) begin
+      repeat ($urandom_range(60, 20)) @(posedge clk);
+      if (hints_open == 0 && pool.size() > 0) begin
+        index = $urandom_range(pool.size() - 1);
+        if (pool[index].status == STATUS_DONE && pool[index].va[63:57] == 0) begin
+          hint.vpn = {7'd0, pool[index].va[56:12]};
+          hint.pages = 8'($urandom_range(3));
+          hint.asid = pool[index].asid;
+          hint.ready_delay = -1;
+          hint.directed = 0;
+          hint.source = pc;
+          hints_open++;
+          hint_queue.push_back(hint);
+        end
+      end
+    end
+  endtask
+
+  task automatic check_pm(input command_t c);
+    int waited;
+    longint unsigned first;
+    if (c.flags[0]) begin
+      repeat (int'(c.b)) begin
+        @(posedge pclk);
+        if (pm_valid) begin
+          fail("pm_valid pulsed while the sensor is disabled");
+        end
+      end
+      return;
+    end
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+      if (waited > 6000) begin
+        fail("no pm_valid pulse");
+      end
+    end while (!pm_valid);
+    if (c.flags[3] && (waited < int'(c.count) || waited > int'(c.limit))) begin
+      fail($sformatf("first pm_valid pulse %0d pclk cycles after enable, expected %0d to %0d", waited, c.count,
+                     c.limit));
+    end
+    if (c.flags[1]) begin
+      first = pcycle;
+      waited = 0;
+      do begin
+        @(posedge pclk);
+        waited++;
+        if (waited > 6000) begin
+          fail("no second pm_valid pulse");
+        end
+      end while (!pm_valid);
+      if (!c.flags[2] && pcycle - first != c.b) begin
+        fail($sformatf("pm_valid pulses %0d pclk cycles apart, expected %0d", pcycle - first, c.b));
+      end
+    end else if (!c.flags[3] && (pm_temp != c.count[9:0] || pm_droop != c.limit[7:0])) begin
+      fail($sformatf("pm_ reading %0d/%0d, expected %0d/%0d", pm_temp, pm_droop, c.count, c.limit));
+    end
+  endtask
+
+  task automatic run_workload(input command_t c);
+    real rate;
+    l2_latency_min = 1;
+    l2_latency_max = 2;
+    miss_percent = int'(c.count);
+    stream_mode = 1;
+    repeat (int'(c.b)) @(posedge clk);
+    window_cycles = 0;
+    window_accepted = 0;
+    window_installs = 0;
+    window_gaps = 0;
+    window_active = 1;
+    walk_answers_in_window = 0;
+    count_walk_answers = 1;
+    repeat (int'(c.a)) @(posedge clk);
+    window_active = 0;
+    repeat (HIT_LATENCY) @(posedge clk);
+    count_walk_answers = 0;
+    stream_mode = 0;
+    wait_sync(20000);
+    if (window_gaps != 0) begin
+      fail($sformatf("workload window had %0d cycles without both ports valid", window_gaps));
+    end
+    // every install slot ends a walk, and every walk answers at least one request late
+    if (window_installs > walk_answers_in_window + 2) begin
+      fail($sformatf("%0d slots without a grant but only %0d walk answers in the window", window_installs,
+                     walk_answers_in_window));
+    end
+    rate = 100.0 * real'(window_accepted) / real'(window_cycles - window_installs);
+    if (window_accepted != window_cycles - window_installs) begin
+      fail($sformatf("%0d lookups accepted in %0d cycles less %0d install slots", window_accepted, window_cycles,
+                     window_installs));
+    end
+    if (walk_step_max > 5) begin
+      fail($sformatf("a walk step took %0d cycles with l2_req_ready high", walk_step_max));
+    end
+    $display("workload window %0d cycles, %0d lookups accepted, %0d install slots", window_cycles,
+             window_accepted, window_installs);
+    $display("FIGURE lookup_rate_pct %0.1f", rate);
+    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    $display("FIGURE walk_step_cycles %0d", walk_step_max);
+  endtask
+
+  initial begin
+    logic [31:0] read_data;
+    bit error;
+    page_t page;
+    int waited;
+
+    rst_n = 0;
+    presetn = 0;
+    stimulus_temp = td_sensor_stimulus::temp_code;
+    stimulus_droop = td_sensor_stimulus::droop_code;
+    previous_temp = stimulus_temp;
+    previous_droop = stimulus_droop;
+    if (!$value$plusargs("failures=%d", failure_limit)) begin
+      failure_limit = 1;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+    end
+    for (int i = 0; i < COMMAND_LINES; i++) begin
+      commands[i] = '0;
+    end
+    for (int i = 0; i < MEMORY_LINES; i++) begin
+      memory_lines[i] = '0;
+    end
+    $readmemh({"tests/cases/", test_name, "_memory.hex"}, memory_lines);
+    $readmemh({"tests/cases/", test_name, "_stream.hex"}, commands);
+    for (int i = 0; i < MEMORY_LINES; i++) begin
+      if (memory_lines[i][128]) begin
+        memory[memory_lines[i][127:64]] = memory_lines[i][63:0];
+        if (memory_lines[i][129]) begin
+          continues[memory_lines[i][127:64]] = 1;
+        end
+      end
+    end
+    command = commands[0];
+    if (command.opcode == OP_END) begin
+      fail($sformatf("no stream for test %s", test_name));
+    end
+
+    pc = 0;
+    forever begin
+      command = commands[pc];
+      case (command.opcode)
+        OP_END: begin
+          wait_sync(20000);
+          break;
+        end
+
+        OP_REQUEST: begin
+          push_request(command);
+          if (command.flags[REQUEST_WAIT]) begin
+            wait_sync(20000);
+          end
+        end
+
+        OP_SYNC: wait_sync(int'(command.b));
+
+        OP_WAIT: repeat (int'(command.b)) @(posedge clk);
+
+        OP_APB_WRITE: begin
+          if (command.a[11:0] == 12'h004 && command.b[0]) begin
+            purge_pending = 1;
+            resident.delete();
+            epoch++;
+          end
+          apb_access(1, command.a[11:0], command.b[31:0], read_data, error);
+          if (!command.flags[APB_ANY_SLVERR] && error != command.flags[APB_SLVERR]) begin
+            fail($sformatf("APB write of offset %h answered pslverr %0d (command %0d)", command.a[11:0], error, pc));
+          end
+          if (command.a[11:0] == 12'h004 && command.b[0]) begin
+            resident.delete();
+            epoch++;
+            purge_pending = 0;
+          end
+        end
+
+        OP_APB_READ: begin
+          apb_access(0, command.a[11:0], 32'd0, read_data, error);
+          if (!command.flags[APB_ANY_SLVERR] && error != command.flags[APB_SLVERR]) begin
+            fail($sformatf("APB read of offset %h answered pslverr %0d (command %0d)", command.a[11:0], error, pc));
+          end
+          if (command.flags[APB_RANGE]) begin
+            if (read_data < 32'(command.count) || read_data > 32'(command.limit)) begin
+              fail($sformatf("APB read of offset %h gave %0d, expected %0d to %0d (command %0d)", command.a[11:0],
+                             read_data, command.count, command.limit, pc));
+            end
+          end else if ((read_data & command.alternate[31:0]) != (command.b[31:0] & command.alternate[31:0])) begin
+            fail($sformatf("APB read of offset %h gave %h, expected %h under mask %h (command %0d)", command.a[11:0],
+                           read_data, command.b[31:0], command.alternate[31:0], pc));
+          end
+          if (command.flags[APB_CAPTURE]) begin
+            captured = read_data;
+          end
+        end
+
+        OP_APB_POLL: begin
+          waited = 0;
+          do begin
+            apb_access(0, command.a[11:0], 32'd0, read_data, error);
+            waited++;
+            if (waited > int'(command.count)) begin
+              fail($sformatf("APB offset %h still %h, waiting for %h under mask %h (command %0d)", command.a[11:0],
+                             read_data, command.b[31:0], command.alternate[31:0], pc));
+            end
+          end while ((read_data & command.alternate[31:0]) != (command.b[31:0] & command.alternate[31:0]));
+        end
+
+        OP_MEMORY: begin
+          memory[command.a] = command.b;
+          if (command.flags[1]) begin
+            continues[command.a] = 1;
+          end else begin
+            continues.delete(command.a);
+          end
+        end
+
+        OP_L2_CONFIG: begin
+          l2_latency_min = int'(command.count);
+          l2_latency_max = int'(command.limit);
+          l2_random_ready = command.flags[0];
+          l2_random_corrupt = command.flags[1];
+        end
+
+        OP_L2_CORRUPT: begin
+          corrupt_count = int'(command.count);
+          corrupt_with_err = command.flags[0];
+        end
+
+        OP_HINT: begin
+          push_hint(command);
+          if (command.flags[0]) begin
+            wait_sync(20000);
+          end
+        end
+
+        OP_RESET: begin
+          if (command.flags[2]) begin
+            automatic bit core = command.flags[0];
+            automatic bit apb = command.flags[1];
+            automatic logic [63:0] timing = command.b;
+            fork
+              pulse_reset(core, apb, timing);
+            join_none
+          end else begin
+            pulse_reset(command.flags[0], command.flags[1], command.b);
+          end
+        end
+
+        OP_SENSOR: begin
+          previous_temp = stimulus_temp;
+          previous_droop = stimulus_droop;
+          stimulus_temp = command.count[9:0];
+          stimulus_droop = command.limit[7:0];
+          td_sensor_stimulus::temp_code = command.count[9:0];
+          td_sensor_stimulus::droop_code = command.limit[7:0];
+        end
+
+        OP_PM_CHECK: check_pm(command);
+
+        OP_WORKLOAD: run_workload(command);
+
+        OP_PAGE: begin
+          page.va = command.a;
+          page.asid = command.asid;
+          page.status = command.status;
+          page.frame = command.frame;
+          page.attr = command.attr;
+          if (page.va[63:57] == 0) begin
+            pool_index[page_key(page.va, page.asid)] = pool.size();
+          end
+          pool.push_back(page);
+        end
+
+        OP_RANDOM: begin
+          random_remaining = int'(command.a);
+          gap_percent = int'(command.limit);
+          stream_mode = 2;
+          random_hints();
+          stream_mode = 0;
+          wait_sync(20000);
+        end
+
+        OP_L2_MARK: l2_mark = l2_requests;
+
+        OP_L2_CHECK: begin
+          if (l2_requests - l2_mark < int'(command.count) || l2_requests - l2_mark > int'(command.limit)) begin
+            fail($sformatf("%0d L2 requests, model says %0d to %0d (command %0d)", l2_requests - l2_mark,
+                           command.count, command.limit, pc));
+          end
+        end
+
+        OP_ERRORS: begin
+          if (command.flags[0] && errors_allowed != 0) begin
+            fail($sformatf("%0d injected errors never answered (command %0d)", errors_allowed, pc));
+          end
+          errors_allowed = int'(command.count);
+        end
+
+        OP_L2_SPURIOUS: spurious_id = int'(command.id);
+
+        OP_SKIP_UNLESS: begin
+          if (captured != command.b[31:0]) begin
+            pc += int'(command.count);
+          end
+        end
+
+        OP_CAPTURE_IN: begin
+          if (captured != command.a[31:0] && captured != command.b[31:0]) begin
+            fail($sformatf("read back %h, the specification allows %h or %h (command %0d)", captured,
+                           command.a[31:0], command.b[31:0], pc));
+          end
+        end
+
+        OP_WAIT_L2: begin
+          if (command.flags[0]) begin
+            watch_address = command.a;
+            watch_seen = 0;
+          end else begin
+            waited = 0;
+            while (!watch_seen) begin
+              @(posedge clk);
+              waited++;
+              if (waited > 20000) begin
+                fail($sformatf("no L2 request for %h (command %0d)", command.a, pc));
+              end
+            end
+          end
+        end
+
+        OP_L2_HOLD: hold_latency[command.a] = int'(command.b);
+
+        OP_TIMEOUT: watchdog_limit = command.b;
+
+        default: fail($sformatf("unknown opcode %0d at command %0d", command.opcode, pc));
+      endcase
+      pc++;
+    end
+
+    repeat (20) @(posedge clk);
+    $display("%0d responses checked (done %0d, fault %0d, error %0d, retry %0d), %0d L2 requests served",
+             responses_checked, status_count[0], status_count[1], status_count[2], status_count[3], l2_requests);
+    if (failures != 0) begin
+      $display("BENCH FAIL %0d failures", failures);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
