@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+CONFIG := signoff/pickaxe_mmu.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: bench function model model-test cases early check-floorplan ci
+
+# function group on the RTL
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+
+# reference model and bench inputs
+model-test:
+	python3 -m unittest discover -s model
+
+cases:
+	python3 model/generate_cases.py
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+include flow/flow.mk
+
+early: place
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py $(PLACED_ODB)
+
+ci: model-test function ci-flow
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
+	python3 scripts/check_floorplan.py $(GLOBAL_PLACED_ODB)
