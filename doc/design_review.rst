@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was shown with a failing case,
-and the plan was changed before the RTL was written. None of the covering
-tests or runs has been made yet, so every row is open.
+and the plan was changed before the RTL was written. A row is passed when its
+covering run passes on the current RTL. The bench's runs are those of
+``signoff run --only lock,design,bench``. A row that rests on placed timing or
+on the floorplan check stays open until those runs are made.
 
 First review
 ------------
@@ -26,8 +28,9 @@ First review
      - Latency counted pin to pin. The four-way merge and concatenation feed
        the response register at edge 5, and the multiple-hit check sits
        beside the tag compare.
-     - ``test=workload`` (hit latency figure and an assertion on every hit)
-     - open (not yet run)
+     - ``test=workload`` (hit latency figure, 6 cycles, and an assertion on
+       every hit)
+     - passed
    * - R2
      - Skid buffers with arbitration after acceptance stayed full under load,
        and accepted hits took 8 cycles or more.
@@ -35,8 +38,8 @@ First review
      - ``req_ready`` is the registered grant of the next slot. An install
        reserves its slot a cycle ahead, I and D alternate, and an accepted
        request never waits.
-     - ``test=workload`` (lookup rate 100 %, hit latency)
-     - open (not yet run)
+     - ``test=workload`` (lookup rate figure, 100 %, and hit latency)
+     - passed
    * - R3
      - Two D misses on one page joined one walk whose install carried one
        response, so the second was never answered.
@@ -45,7 +48,7 @@ First review
        install slot. A further same-port miss answers retry.
      - ``test=collisions`` (three same-page misses from one port and one from
        the other)
-     - open (not yet run)
+     - passed
    * - R4
      - An APB reset returned the base to its default, the core loaded it, and
        later walks answered done from the wrong directory.
@@ -53,7 +56,7 @@ First review
      - The core owns the configuration in use. An APB reset leaves it alone
        and the APB registers are refilled from it.
      - ``test=reset_apb``
-     - open (not yet run)
+     - passed
    * - R5
      - A hint had no result format, no dropped status and no way to wait for
        ``hint_rsp_ready`` inside a pipeline that cannot stall.
@@ -61,7 +64,7 @@ First review
      - One hint and one page at a time, one result per page held until taken,
        with the statuses page, last, dropped and error.
      - ``test=hint``
-     - open (not yet run)
+     - passed
    * - R6
      - The hint port's parity covered the frame's own bytes and was
        regenerated after the merge, so a merge fault left with good parity.
@@ -69,7 +72,7 @@ First review
      - The frame's parity is stored and carried in the real address's lanes
        and both ports use them. ``hint_rsp_frame_par`` has six bits.
      - ``test=errors`` (merge-parity injection seen on the L1 and hint ports)
-     - open (not yet run)
+     - passed
    * - R7
      - A walk that read the old leaf before a purge installed it after
        initialization had passed its set. The walk cache had the same hole.
@@ -78,7 +81,7 @@ First review
        and answer retry.
      - ``test=purge`` (purge during a walk, retried request checked against
        the changed table)
-     - open (not yet run)
+     - passed
    * - R8
      - Synchronous resets act two or three edges after the pin falls, and a
        ready could rise meanwhile and accept a transfer into logic being
@@ -89,7 +92,7 @@ First review
        and clock gates.
      - ``test=reset_core``, ``test=reset_apb`` (a request in the cycle the
        reset falls and in the first cycle after it ends)
-     - open (not yet run)
+     - passed
    * - R9
      - The stack of bands was 152 um high before halos, taller than a core of
        about 150 um.
@@ -97,21 +100,24 @@ First review
      - Rows, gap and north band take 112 um and the south band the rest, 34
        to 38 um.
      - placement run (placed utilization), floorplan check in CI
-     - open (not yet run)
+     - open
    * - R10
      - The walk step's 64-bit add and residue check came to about 1,250 ps
        against a 1,111 ps period at SS.
      - medium
      - The sum is registered and its residue checked in the next stage, beside
        the lockstep compare. The request still leaves at edge 4.
-     - placement run (timing at SS), ``test=workload`` (walk step figure)
-     - open (not yet run)
+     - placement run (timing at SS), ``test=workload`` (walk step figure,
+       5 cycles)
+     - open for timing at SS, passed for the walk step
 
 The review also checked and found sound the south pin count and pitch, the
 sensor's distance from the center, four slices within the width, the index
 and SRAM-read stages at SS, the port budgets, the port-register skew, the
 drop at the planned bump pitch and strap cover, the 3-bit L2 id for six slots,
-and the cell and SLVT estimates.
+and the cell and SLVT estimates. The first synthesis has since put the cells
+below the estimate at every legal size, and the design takes six walk slots
+(design specification, section Size).
 
 Second review
 -------------
@@ -133,16 +139,19 @@ A second review of the plan worked through hazards that cross the units.
      - Each walker stays its own hierarchy through synthesis and repair, with
        no logic shared. A script checks that the final netlist holds two
        complete walkers with equal flop counts.
-     - ``scripts/check_walkers.py`` on the final netlist
-     - open (not yet run)
+     - ``scripts/check_walkers.py`` on the final netlist. On the floorplan
+       database of a trial run at ``WALK_SLOTS`` 4 it passed with 6,569 and
+       6,722 cells and 1,019 flops in each walker, and it failed on a copy
+       with three of walker B's flops removed.
+     - open for the final netlist
    * - 2
      - A lookup already in the pipeline when a purge is accepted misses and
        starts a walk. The walk cache still holds the old table origin, and
        the walk reinstalls the stale translation after initialization.
      - From purge acceptance until initialization ends a miss allocates no
        walk and answers retry.
-     - ``test=purge``, Murphi pipeline model
-     - open (not yet run)
+     - ``test=purge``, lookup pipeline model (``make model``)
+     - passed
    * - 3
      - With overlapping resets each configuration copy waits to be restored
        from the other, and neither ever becomes valid.
@@ -150,14 +159,14 @@ A second review of the plan worked through hazards that cross the units.
        that one is valid, and otherwise takes the reset values. The APB side
        answers the core at once, the core answers the APB only when valid.
      - ``test=reset_overlap``
-     - open (not yet run)
+     - passed
    * - 4
      - A fault on one array's address pins reads another set's word, whose
        ECC and parity are clean, and returns that set's frame as done.
      - Every tag and data word stores the parity of its set index, which is
        compared with the request's index parity on the hit way.
      - ``test=errors`` (index-parity injection)
-     - open (not yet run)
+     - passed
    * - 5
      - A request with VA bits 63 to 57 set can match a tag, which holds only
        bits 56 to 20, and hit instead of faulting.
@@ -165,7 +174,7 @@ A second review of the plan worked through hazards that cross the units.
        holds, with the hit forced off. A hint drops such a page, including a
        region that counts past bit 56.
      - ``test=miss``, ``test=hint``
-     - open (not yet run)
+     - passed
    * - 6
      - The directory base takes two APB writes, and a walk between them reads
        from a mixed address.
@@ -173,4 +182,77 @@ A second review of the plan worked through hazards that cross the units.
        purge, while the ports are closed, or with the reload after a core
        reset.
      - ``test=purge``, ``test=reset_core``
-     - open (not yet run)
+     - passed
+
+Protocol models
+---------------
+
+The Murphi models of the walk messages and of the lookup pipeline found the
+faults below in the miss handler's protocol after the reviews. Each rule is
+now part of the design specification and of both models, and ``make model``
+passes with it. Each row stays open until its directed case in
+``test=review`` is in the bench and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 32 22 12
+
+   * - case
+     - failing case
+     - rule adopted
+     - covered by
+     - status
+   * - M1
+     - A miss in stage 4 in the cycle that a purge is accepted allocates a
+       walk that the purge does not mark. The walk reads the walk cache
+       before initialization and installs the old translation.
+     - The miss handler answers retry and starts no walk in the cycle of
+       acceptance as well.
+     - ``test=review`` (acceptance swept over cycles 2 to 6 of a miss, answer
+       retry or the new frame), ``make model``
+     - open
+   * - M2
+     - A walk start and ``walk_purge`` in one cycle leave the walk purged in
+       the walk table but not in the walk unit, which goes on fetching and
+       fills the walk cache.
+     - ``walk_purge`` also marks a slot whose walk start arrives in the same
+       cycle.
+     - ``test=review`` (acceptance in cycles 4 to 6, at most the one
+       outstanding fetch, next walk in the region reads the directory),
+       ``make model``
+     - open
+   * - M3
+     - A hint accepted as an install reserves its slot takes that slot, which
+       no port was granted, and the hint page and the install claim one
+       request register.
+     - A hint page takes only a slot granted to a port whose valid is low in
+       it, never an install, initialization or closed slot.
+     - ``test=review`` (hint accepted in each of the three cycles around an
+       install), ``make model``
+     - open
+   * - M4
+     - A lookup that read a set before an install's write allocates a walk
+       with the way written still invalid, and that walk later evicts the new
+       page while another way is free.
+     - The install marks the way valid in every busy entry of the set,
+       including one allocated on the same edge, and in the lookups of the set
+       in stages 2 to 4.
+     - ``test=review`` (second page of the set sent in each of the four slots
+       before the install), ``make model``
+     - open
+   * - M5
+     - With the valid mark alone, an uncorrectable mark left on the way
+       written still outranks an invalid way, and the second install evicts
+       the first page.
+     - The install's mark also clears the way's uncorrectable mark.
+     - ``test=review`` (TLB_DOUBLE injection, two walks to one set,
+       UNCORRECTABLE_COUNT 1), ``make model``
+     - open
+   * - M6
+     - A walk fills the walk cache from a level-3 entry on the edge at which
+       the purge is accepted.
+     - A walk-cache fill or a new fetch on the edge of ``walk_purge`` is
+       suppressed.
+     - ``test=review`` (acceptance swept from the level-3 response to the
+       level-2 fetch), ``make model``
+     - open

@@ -12,7 +12,8 @@ Hand-off views
 --------------
 
 The views are built from the repository by ``make views``, a target that the
-flow adds. None has been built yet.
+flow adds, with the ``WALK_SLOTS`` value that the ID register reports.
+None has been built yet.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +89,18 @@ for at least three cycles of its clock, and the clock must run during the
 reset, since every flop resets synchronously. The L1 TLBs, the hint source
 and the L2 controller must share ``rst_n``, because a core reset abandons
 their requests without a response. The APB master shares ``presetn``.
+
+When both resets are low together, both configuration copies end at their
+reset values (directory base 0, every checker enabled), so software must
+program the directory base and purge after a power-on or any reset that takes
+both domains. Only when one domain has reopened before the other resets does
+the configuration survive.
+
+The register crossing relies on ``clk`` running about nine times as fast as
+``pclk``, as it does in mode ``func``. At that ratio an acknowledge from
+before a core reset cannot be taken for the answer to the access that the APB
+side sends again after it. The block is not specified for function with a
+slower ``clk``.
 
 Scan
 ----

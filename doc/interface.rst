@@ -148,6 +148,10 @@ are identical. Each row names both signals.
 Hint port
 ~~~~~~~~~
 
+The hint port carries the region-eviction hints of the scheme described in
+"Runtime-Orchestrated Global Dead-Block Management", translated a page at a
+time.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 6 7 7 50
@@ -302,7 +306,7 @@ APB and power-management ports
      - in
      - 12
      - pclk
-     - Byte address. Bits 1 and 0 are ignored.
+     - Byte address of a 32-bit register.
    * - ``apb_pwdata``
      - in
      - 32
@@ -523,8 +527,10 @@ loaded at its own edge 5, so both requesters of a walk answer in the same
 cycle. The time from a miss to its response depends on the number of fetches
 and on the L2 latency. Each walk step, from the cycle its entry is on the
 ``l2_rsp`` pins to the cycle its next fetch is on the ``l2_req`` pins, takes
-5 cycles (``walk_step_cycles``). The step figure counts steps whose fetch met
-``l2_req_ready`` high and no other walk slot's fetch in the same cycle.
+5 cycles (``walk_step_cycles``). The step figure counts steps whose fetch found
+the request register free and met ``l2_req_ready`` high. A step that finds
+the request register still holding another slot's fetch is run again, and its
+fetch leaves later.
 
 Slot arbitration
 ~~~~~~~~~~~~~~~~
@@ -543,6 +549,10 @@ cycle c + 1. They follow these rules.
   granted. If neither was, the port not granted last is granted. A grant
   counts as the last grant whether or not the port used its slot.
 
+The first grant after the block opens is registered in its first open cycle
+and used in the next. A slot granted to a port whose valid is low in that
+slot is the only slot a hint page can take (section Hints).
+
 With both ports valid in every cycle, the slots alternate I, D, I, D, and an
 install takes a slot from whichever port was due. The lookup rate, lookups
 over the cycles less installs in a window in which both ports hold a request
@@ -557,11 +567,10 @@ valid, holds va[56:20] and the asid, and neither the tag nor the data word
 of way w had an uncorrectable error. There are no global pages, so the asid
 always takes part in the match.
 
-A request whose virtual address bits 63 to 57 are not all zero is marked at
-the request register. It answers fault in cycle 6 whatever the TLB holds and
-starts no walk. Its hit bits are forced to zero, so it takes no injection and
-reports no hit-path error. Its set is still read, and single-bit and
-double-bit errors in that set are counted as for any lookup.
+A request whose virtual address bits 63 to 57 are not all zero is marked as
+it enters the request register. It answers fault in cycle 6 whatever the TLB
+holds and starts no walk. It reads no array, so it takes no injection and
+reports no error.
 
 The checks below run on every lookup and hint page, each behind its enable
 (section Checker enables). An error answers error, except a corrected
@@ -574,9 +583,10 @@ single-bit error, which answers normally.
    * - check
      - rule
    * - SEC-DED
-     - All 16 words of the set are checked. A single-bit error is corrected
-       in line and counted. A double-bit error makes that way miss, is logged,
-       and makes that way the victim of the install that follows.
+     - All 16 words of the set are checked on every read. A single-bit error
+       is corrected in line and counted. A double-bit error in the tag or the
+       data word makes that way miss, is logged, and makes that way the
+       victim of the install that follows.
    * - tag parity
      - On the hit way the stored tag parity must equal the parity of the
        request's va[56:20] and asid.
@@ -589,24 +599,26 @@ single-bit error, which answers normally.
      - After the two-way merge and after the four-way merge the frame's lanes
        must match fp, and the attributes must match the attribute parity.
    * - concatenation parity
-     - The predicted response lanes must match the lanes of the final
-       ``rsp_ra``.
+     - On an L1 response the predicted lanes must match the lanes of the
+       final ``rsp_ra``. A hint page has no page offset and no such check.
 
-The status of a lookup is chosen in this order: fault for the marked
+The merge-parity and concatenation checks also cover the responses of a
+completion slot, which then answer error. The status of a lookup is chosen in
+this order: fault for the marked
 request, error for any hit-path check, done for a hit, and the miss rules for
 a lookup that did not hit.
 
 Misses and walks
 ~~~~~~~~~~~~~~~~
 
-The block keeps a walk table of ``WALK_SLOTS`` entries (4 in this design,
+The block keeps a walk table of ``WALK_SLOTS`` entries (6 in this design,
 read from the ID register). Each busy entry holds one walk of a page (asid and
 va[56:12]) with at most one I requester and one D requester. A lookup that
 did not hit and was not answered fault or error is checked against the table
 at the edge that ends its stage 4, and the first rule that applies decides.
 
-#. A purge has been accepted and initialization has not ended: retry, and no
-   walk starts.
+#. A purge is accepted in the same cycle, or has been accepted and
+   initialization has not ended: retry, and no walk starts.
 #. The page matches an entry that is completing: retry.
 #. The page matches an entry that is not purged and whose requester for this
    port is free: the request joins the walk and is answered by its completion.
@@ -625,23 +637,29 @@ Install
 ~~~~~~~
 
 Walks end in any order. The completions are installed one at a time, each in
-a slot it reserves. In that slot, if the walk ended done and is not purged,
-one way of the page's set is written. The victim is the lowest way marked
-uncorrectable in the entry, else the lowest way marked invalid, else the way
-named by a 3-bit round-robin counter. The counter is reset to 0 by ``rst_n``,
-names the victim of an install into a full set and then advances by one. The
-valid and uncorrectable marks are those seen by the lookup that allocated the
-entry. When an install writes way w of set S, every other busy entry of set S
-marks w valid and clears its uncorrectable mark for w. An entry allocated by
-a lookup that read the set before the write is marked too, so two walks to
-one set take two ways.
+a slot it reserves, and only while the block is open. In that slot, if the
+walk ended done and is not purged, one way of the page's set is written. The
+victim is the lowest way marked uncorrectable in the entry, else the lowest
+way marked invalid, else the way named by a 3-bit round-robin counter. The
+counter is reset to 0 by ``rst_n`` and advances by one when a completion that
+will write into a full set is taken. The marks are those seen by the lookup
+that allocated the entry, in which a way with a double-bit error counts as
+uncorrectable and not valid, with the updates below. The victim is chosen
+from them at edge 1 of the install slot.
+
+While an install of way w in set S is in flight, every other busy entry of set
+S, including one allocated in that time, and every lookup of set S that read
+the set before the write, mark w valid and clear its uncorrectable mark. Two
+walks to one set therefore take two ways while the set has room.
 
 At edge 5 of the completion slot each requester of the walk gets its
-response, I on the I port and D on the D port, in the same cycle. A done walk
-answers done with ``rsp_ra`` made of the frame and the requester's own
-va[11:0]. A fault or error walk answers fault or error and writes nothing. A
-purged walk answers retry and writes nothing. Whether a completion slot runs
-as purged is decided when it enters the pipeline.
+response, I on the I port and D on the D port, in the same cycle. The
+requesters are read at that edge, so a request that joins the walk in the
+cycle the completion is taken is answered too. A done walk answers done with
+``rsp_ra`` made of the frame and the requester's own va[11:0]. A fault or
+error walk answers fault or error and writes nothing. A purged walk answers
+retry and writes nothing. Whether a completion slot runs as purged is decided
+when it enters the pipeline.
 
 A level-3 leaf maps 1 GB and a level-2 leaf maps 2 MB. The 4 KB page of the
 request is installed, with frame {leaf frame[39:18], va[29:12]} or {leaf
@@ -652,16 +670,17 @@ Hints
 
 A hint transfers (vpn, pages, asid) when ``hint_req_valid`` and
 ``hint_req_ready`` are both high. The region holds ``hint_req_pages`` + 1
-pages from vpn upward. ``hint_req_ready`` is high when no hint is in progress
-and the block is open, and it is low while ``rst_n`` is low. A hint is in
-progress from its transfer until its final result has been taken.
+pages from vpn upward. A hint is in progress from its transfer until its
+final result has been taken. ``hint_req_ready`` rises in the cycle after a
+hint stops being in progress, if the block is open, and it is low while
+``rst_n`` is low.
 
 The pages are looked up one at a time in slots that no L1 port uses. A hint
-page takes slot c + 1 when no port was granted for it, or when the granted
-port's valid is low in cycle c + 1, and never an install's slot. Under
-sustained L1 traffic on both ports a hint page can wait without limit. Page 0
-can use a slot from the cycle after the hint's transfer, and page i + 1 from
-the cycle after result i has been taken.
+page takes a slot only when the slot was granted to a port whose valid is low
+in that slot. It never takes an install, initialization or closed slot, in
+which no port is granted. Under sustained L1 traffic on both ports a hint page
+can wait without limit. Page 0 can use a slot from the cycle after the hint's
+transfer, and page i + 1 from the cycle after result i has been taken.
 
 Each page gives one result, held with ``hint_rsp_valid`` until
 ``hint_rsp_ready``. A hint page never starts a walk.
@@ -699,7 +718,9 @@ Each walk slot has at most one fetch outstanding, with ``l2_req_id`` equal to
 the slot number. A fetch is offered with ``l2_req_valid`` and stays on the
 pins, valid high and unchanged, until ``l2_req_ready`` is high. The L2
 controller answers every fetch it took exactly once, by id and in any order.
-The block ignores a response whose id has no fetch outstanding.
+The block ignores a response whose id has no fetch outstanding. A purged walk
+sends no new fetch, but a fetch already offered stays on the pins until it is
+taken, and its response is awaited.
 
 A response with ``l2_rsp_err`` high or with wrong data parity repeats that
 fetch once. A second failure of the same fetch ends the walk with error. Each
@@ -728,15 +749,21 @@ A walk of (va, asid) runs these steps.
    has restarted.
 
 The walk cache holds 128 entries, direct mapped. A fill replaces the entry at
-its index. A walk-cache word with a single-bit error is corrected and
-counted. A word with a double-bit error, or whose tag parity or index parity
-does not match the lookup, is treated as a miss and logged as walk-cache
-uncorrectable.
+its index. With CHECK_WALK_CACHE_ECC on, both words of a lookup are decoded. A
+single-bit error is corrected and counted. A double-bit error in either word
+makes the lookup miss. On an entry that matches the lookup, the stored tag
+parity must equal the parity of va[56:37] and the asid, and the index parity
+stored in both words must equal the parity of the index, or the lookup misses
+as well. Such a miss fetches the directory entry and is logged and counted as
+walk-cache uncorrectable, once per lookup even when both words are at fault.
 
 The two walkers run every walk in lockstep. A residue, address-parity or
 lockstep mismatch is logged and counted, and restarts the walk from the
 directory without the walk cache (no lookup and no fill). A walk restarts at
-most twice, and a third mismatch ends it with error.
+most twice, and a third mismatch ends it with error. Walker B's outputs
+outside the compared step results are compared in every cycle, and a
+difference there is logged and counted as a lockstep mismatch but restarts
+nothing.
 
 Memory formats
 --------------
@@ -867,9 +894,15 @@ offsets. A register marked core lives in the ``clk`` domain. An access to it,
 read or write, crosses by handshake and holds ``apb_pready`` low until the
 core has answered. Every other access completes in its first access cycle.
 While the APB side refills its configuration after ``presetn``, every access
-waits with ``apb_pready`` low. An unmapped offset answers ``apb_pslverr``
-with read data 0 and has no effect. A write to a read-only register is
-ignored without error. Bits not listed read 0 and ignore writes.
+waits with ``apb_pready`` low. An unmapped or unaligned offset answers
+``apb_pslverr`` with read data 0 and has no effect. A write to a read-only
+register is ignored without error. Bits not listed read 0 and ignore writes.
+
+While the core reloads its configuration after ``rst_n``, it answers a read
+at once, so STATUS can show config_valid low, and it holds a write until
+config_valid is high. A core reset during an access to a core register
+discards the core's answer, and the APB side sends the access again once the
+core is out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -986,17 +1019,22 @@ Reset values and the reset that sets them:
      - 0
      - ``presetn``
 
-STATUS.open is high when the ports can be granted, that is out of reset,
-with initialization done, no purge in progress and the configuration valid.
-STATUS.busy is high from the acceptance of a purge, and from a core reset,
-until initialization ends. STATUS.config_valid is the core's configuration
-valid flag.
+STATUS.open is high when the configuration is valid and the core is neither
+initializing nor purging, which is when the ports can be granted.
+STATUS.busy is high while the core initializes or purges and while a purge
+request waits for acceptance, so it is high from a COMMAND write of 1, and
+from a core reset, until initialization ends. STATUS.config_valid is the
+core's configuration valid flag.
 
 A write of 1 to COMMAND bit 0 requests a purge. The write completes when the
-core has accepted the purge, so a STATUS read that follows sees busy high or
-the purge finished. DIR_BASE_LOW and DIR_BASE_HIGH write only the APB copy of
-the directory base, which the core loads when it accepts a purge and when it
-reloads its configuration after ``rst_n``. A read returns the APB copy. A
+core has taken the request, and a STATUS read that follows sees busy high or
+the purge finished. The request carries the directory base that the APB copy
+holds at the write, and the core loads that base when it accepts the purge. A
+second purge written before acceptance replaces the first and its base, and
+one purge follows. A write of 0 waits for the core and does nothing.
+DIR_BASE_LOW and DIR_BASE_HIGH write only the APB copy of the directory base,
+which reaches the core with a purge request and with the reload after
+``rst_n``. A read returns the APB copy. A
 CHECK_ENABLE write updates the APB copy and completes when the core's copy
 holds the new value. A read returns the APB copy without waiting.
 
@@ -1026,8 +1064,9 @@ Error injection
 ~~~~~~~~~~~~~~~
 
 Writing 1 to an INJECT bit arms that injection. It acts once, on the first
-event of its kind after the core has armed it, and then clears. An injection
-acts whether or not its checker is enabled. The bench arms an injection while
+event of its kind after the core has armed it, and then clears. A write that
+arms a bit in the cycle that bit acts leaves it armed. An injection acts
+whether or not its checker is enabled. The bench arms an injection while
 no traffic is in flight so that the event it acts on is known. The outcomes
 below hold with every checker enabled. The counts are those of the lookup or
 walk that meets the corrupted word, and the log classes assume that the log
@@ -1065,16 +1104,19 @@ was clear before it.
      - Error, PARITY_COUNT + 1, log class 4.
    * - 4
      - MULTIPLE_HIT
-     - next hit: hit bit of a second way forced
+     - next hit: hit bit of the next way (hit way + 1, modulo 8) forced at
+       the multiple-hit check only
      - Error, PARITY_COUNT + 1, log class 5.
    * - 5
      - MERGE_PARITY
      - next hit: frame bit 0 inverted after the two-way merge
-     - Error, PARITY_COUNT + 1, log class 6.
+     - Error, PARITY_COUNT + 1, log class 6. On an L1 port the
+       concatenation check fails in the same cycle, and the log keeps
+       class 6.
    * - 6
      - CONCAT_PARITY
-     - next hit: offset bit 0 inverted in the concatenation, not in the
-       prediction
+     - next L1 lookup that hits: offset bit 0 inverted in the concatenation,
+       not in the prediction
      - Error, PARITY_COUNT + 1, log class 7.
    * - 7
      - L2_PARITY
@@ -1084,17 +1126,19 @@ was clear before it.
        L2_ERROR_COUNT + 1, log class 8.
    * - 8
      - RESIDUE
-     - next walk step: bit 12 of walker A's registered sum inverted before
-       the residue check
+     - next walk step that computes an address: bit 12 of walker A's
+       registered sum inverted at its residue check
      - The walk restarts from the directory and answers done.
        MISMATCH_COUNT + 1, log class 9.
    * - 9
      - ADDRESS_PARITY
-     - next walk step: bit 1 of walker A's predicted address parity inverted
+     - next walk step that computes an address: bit 1 of walker A's
+       predicted address parity inverted at its address-parity check
      - Restart, done, MISMATCH_COUNT + 1, log class 10.
    * - 10
      - LOCKSTEP
-     - next walk step: bit 0 of walker B's compare word inverted
+     - next walk step that computes an address: bit 0 (the valid bit) of
+       walker B's compare word inverted
      - Restart, done, MISMATCH_COUNT + 1, log class 11.
    * - 11
      - WALK_CACHE_SINGLE
@@ -1107,19 +1151,21 @@ was clear before it.
      - A later walk-cache lookup of that index misses and walks from the
        directory. UNCORRECTABLE_COUNT + 1, log class 13.
 
-Injections 8 and 9 may also raise a lockstep mismatch in the same step. The
-counter then still adds one and the log keeps the lower class.
+Injections 8 and 9 corrupt only the inputs of walker A's own checker, so each
+reports only its own class and the fetch on the pins is unchanged.
 
 With its checker's enable off, an injection still acts and clears, the
 disabled checker is silent, and the corrupted value flows on to the checkers
 that remain enabled. The cases that the bench uses with one enable off are
-these. TAG_PARITY and INDEX_PARITY then answer done. CONCAT_PARITY answers
-done with ``rsp_ra`` bit 0 inverted and ``rsp_ra_par`` as predicted.
+these. TAG_PARITY, INDEX_PARITY and MULTIPLE_HIT then answer done.
+MERGE_PARITY on an L1 port still answers error from the concatenation check,
+with PARITY_COUNT + 1 and log class 7. CONCAT_PARITY answers done with
+``rsp_ra`` bit 0 inverted and ``rsp_ra_par`` as predicted.
 TLB_DOUBLE with CHECK_TLB_ECC off gives a later hit that answers done with
 frame bits 0 and 1 inverted, since both lie in lane 0 and its parity is
 unchanged. WALK_CACHE_DOUBLE with CHECK_WALK_CACHE_ECC off makes a later
-walk-cache hit fetch its level-2 entry from origin bits 0 and 1 inverted. No
-count is made in these cases.
+walk-cache hit fetch its level-2 entry from origin bits 0 and 1 inverted.
+Apart from MERGE_PARITY, no count is made in these cases.
 
 Error log and counters
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1159,11 +1205,11 @@ The walk unit reports an event in the step that finds it.
    * - 6
      - merge parity
      - PARITY
-     - hit way, set index
+     - hit way, or walk slot for a completion, set index
    * - 7
      - concatenation parity
      - PARITY
-     - hit way, set index
+     - hit way, or walk slot for a completion, set index
    * - 8
      - L2 parity or ``l2_rsp_err``
      - L2_ERROR
@@ -1193,10 +1239,11 @@ ERROR_LOG keeps the first event after it was last cleared, and ERROR_ADDRESS
 holds va[43:12] of the lookup, hint page or walk that raised it. When several
 classes occur in one cycle, the lowest class is logged. An event in a later
 cycle while the log is valid sets overflow. A write of any value to ERROR_LOG
-clears both registers.
+clears both registers, and an event in the cycle of the clear is logged.
 
 Each counter adds at most one per cycle, however many of its events occur in
-that cycle, and saturates at 0xFFFF. A write of any value clears it.
+that cycle, and saturates at 0xFFFF. A write of any value clears it, and an
+event in the cycle of the clear leaves it at 1.
 
 Sensor and power-management port
 --------------------------------
@@ -1222,23 +1269,25 @@ Initialization writes the all-zero codeword into every set of all 18 arrays,
 after each core reset and after each accepted purge, and no port is granted
 while it runs.
 
-The core accepts a purge when it is out of reset, its configuration is valid
-and no initialization is running. A purge requested during an initialization
-waits for it to end. From acceptance:
+The core accepts a purge only while the block is open, that is with its
+configuration valid and no initialization or purge running. A purge requested
+during an initialization is accepted when the block opens. From acceptance:
 
 * no port is granted until initialization ends,
-* lookups still in the pipeline that hit answer done, and those that miss
-  answer retry and start no walk,
-* every walk in flight is purged, sends no further fetch, waits for its
-  outstanding fetch, fills nothing and installs nothing, and its requesters
-  are answered retry when its completion slot runs, which can be after
-  initialization ends,
-* the core loads the directory base from the APB copy,
-* initialization of all 18 arrays starts once the pipeline has drained.
+* lookups still in the pipeline that hit answer done, and those that miss,
+  including one in stage 4 in the cycle of acceptance, answer retry and start
+  no walk,
+* every walk in flight is purged, also one started in the cycle of
+  acceptance, sends no further fetch, waits for its outstanding fetch, fills
+  nothing and installs nothing, and its requesters are answered retry when
+  its completion slot runs, which can be after initialization ends,
+* the core loads the directory base that came with the purge request,
+* initialization of all 18 arrays starts once nothing is left in the lookup
+  pipeline and no install is reserved.
 
 A hint in progress keeps its place. The page in the pipeline answers
-normally, and the next page waits until the ports open and is then looked up
-against the TLB as it stands.
+normally. The next page waits until the ports open and is then looked up in
+the initialized TLB, where it misses, so the hint ends with dropped.
 
 Configuration copies
 --------------------
@@ -1340,17 +1389,21 @@ lists.
        at which the entry becomes completing is not visible at the ports, so
        the bench accepts retry or an answer from the completion.
    * - Lookup of another page of the set that an install writes.
-     - The lookup sees the set as it was read, before or after the write by
-       the rule above. If it misses and allocates a walk, that walk's entry
-       is marked with the way written, so its own install takes another way.
+     - A lookup in a later slot reads the set with the new way. A lookup that
+       read the set before the write has the way written marked valid and not
+       uncorrectable by its stage 4, so if it misses, its walk installs into
+       another way while the set has one free, and both pages then hit.
    * - Two walks to one set.
      - Each install takes its own victim, and the two pages end in two ways
        unless the set was full, in which case the round-robin counter names
        both victims in turn.
    * - Hint page and L1 request for one slot.
      - The L1 request wins whenever its port is granted and valid. The hint
-       page takes only a slot that no port was granted or that the granted
-       port left unused.
+       page takes only a slot whose granted port's valid is low.
+   * - Hint accepted around an install slot.
+     - The install keeps its slot and answers its requesters from it. The
+       hint page takes the next slot whose granted port's valid is low, and
+       the hint gives exactly one result per page.
    * - Hint page and an L1 walk for one page.
      - They do not interact. The hint page hits only after the install.
    * - Miss while every walk slot is busy.
@@ -1363,8 +1416,13 @@ lists.
    * - APB purge with a walk in flight.
      - The walk is purged and its requesters answer retry, possibly after the
        ports have opened again. A completion slot that entered the pipeline
-       before acceptance completes and may answer done. The L2 controller
-       must still answer the walk's outstanding fetch.
+       before acceptance completes and may answer done. A fetch already on
+       the pins stays there until taken, and the L2 controller must still
+       answer the walk's outstanding fetch.
+   * - APB purge and a miss of the same cycle.
+     - A miss in stage 4 in the cycle of acceptance answers retry, and a walk
+       started in that cycle is purged. Either way no translation read before
+       the purge reaches the TLB or the walk cache.
    * - APB purge with lookups in the pipeline.
      - Hits answer done, misses answer retry. Requests waiting at the ports
        are accepted after initialization. Every request accepted before the
@@ -1372,8 +1430,10 @@ lists.
        fault, error or retry. Every request accepted after the ports reopen
        is translated from the table as it then stands.
    * - Purge written during initialization or another purge.
-     - The COMMAND write waits until the running initialization ends, then
-       the purge is accepted and a new initialization runs.
+     - The COMMAND write completes when the core has taken it. The purge is
+       accepted when the running initialization ends, and a new
+       initialization runs. Two purges written before acceptance make one
+       purge with the later base.
    * - CHECK_ENABLE write or INJECT arming during traffic.
      - The new value takes effect in the core in some cycle before the write
        completes. Which lookups see it is free.
@@ -1381,7 +1441,7 @@ lists.
      - The APB copy already holds the new value, so the core ends with it
        whichever arrives first.
    * - Error event and a clear of its register in one cycle.
-     - The order is free. The bench keeps events and clears apart.
+     - The clear acts first. The log holds the event and a counter reads 1.
    * - ``rst_n`` alone.
      - Everything in the core is abandoned with no response. The APB side
        goes on. A core-register access waits until the core is out of reset.
@@ -1406,6 +1466,7 @@ lists.
      - The APB access waits for the refill and completes normally.
    * - APB access to a core register while the core is in reset.
      - ``apb_pready`` stays low until the core is out of reset and answers.
-       A read returns the core's state after the reset, and a write acts on
-       it. A COMMAND write made then is accepted after the reload and
-       initialization, and a second initialization follows.
+       An access that the reset caught half done is sent again. A read
+       returns the core's state after the reset, and a write acts on it once
+       config_valid is high. A COMMAND write made then is accepted after the
+       reload and initialization, and a second initialization follows.

@@ -10,12 +10,12 @@ lookup datapath to the response pins, the next-address adders of the walkers
 are residue-checked with the address parity predicted, and two identical
 walkers run each walk in lockstep.
 
-The block is one level, ``pickaxe_mmu``, implemented flat in ASAP7 at
-900 MHz. It holds about 50,000 cells around 16 TLB arrays
-(``fakeram_256x64``), two walk-cache arrays (``fakeram7_128x64``) and the
-thermal and droop sensor ``td_sensor``. What the ports and registers do is
-stated in the interface specification, which a bench can be written from.
-This document describes how the block is built.
+The block is one level, ``pickaxe_mmu``, implemented flat in ASAP7 at 900 MHz.
+It is built around 16 TLB arrays (``fakeram_256x64``), two walk-cache arrays
+(``fakeram7_128x64``) and the thermal and droop sensor ``td_sensor``, and the
+number of walk slots sets the size of its logic. What the ports and registers
+do is stated in the interface specification, which a bench can be written
+from. This document describes how the block is built.
 
 Function
 --------
@@ -33,8 +33,8 @@ indexed by virtual address bits 56 to 48, 47 to 39, 38 to 30, 29 to 21 and
 20 to 12. Levels 3 and 2 can end in a 1 GB or 2 MB leaf, which is split into
 the 4 KB page of the request when it is installed. A walk cache of 128
 entries keeps the level-2 table origin of recently walked 1 GB regions and
-lets a walk skip the directory and the top three levels. Walks of up to
-``WALK_SLOTS`` pages run at once (4 in this design, 2 to 6 accepted).
+lets a walk skip the directory and the top three levels. Up to
+``WALK_SLOTS`` walks run at once, a number chosen in section Size.
 
 Hints from the L2 controller name a region of pages. The hint unit looks them
 up one page at a time in pipeline slots that the L1 ports leave idle, and a
@@ -118,27 +118,158 @@ Units
      - ``u_core_reset``, ``u_apb_reset``
      - Two flops each.
 
-The slot arbiter grants one pipeline slot per cycle. ``req_ready`` is the
-registered grant of the next slot, so an accepted request enters the
-pipeline at once and never waits behind another. An install reserves its
-slot a cycle ahead and drops both grants for it. A hint page takes a slot
-that no port was granted or that the granted port left unused.
-
-The miss handler keeps one entry per walk slot with the page, the set, the
-valid and uncorrectable ways seen by the miss, up to one I and one D
-requester, and flags for completing and purged. The install unit takes one
-walk end at a time, encodes the tag and data codewords, writes one way in its
-reserved slot, and answers the walk's requesters from the same slot.
-
-Walker A drives the L2 port and walker B only computes. The two are kept as
-separate instances through synthesis and repair with no logic shared between
-them, so that the lockstep compare checks two copies.
-
 SRAMs are reached only through ``pickaxe_tlb_ram`` and ``pickaxe_walk_ram``,
 clock gates only through ``pickaxe_clock_gate`` and synchronizers only through
 ``pickaxe_synchronizer`` and ``pickaxe_reset_synchronizer``. Clock gates serve
 wide register groups that load rarely, which are the walk-slot state, the hint
-registers, the configuration copies and the error log.
+registers, the install unit's codeword registers, the configuration copies and
+the error log. Each walk slot has two gates, one for the fields loaded at walk
+start and one for the rest, and reset is part of both enables.
+
+Slot arbiter
+~~~~~~~~~~~~
+
+The slot arbiter grants one pipeline slot per cycle. ``req_ready`` is the
+registered grant of the next slot, so an accepted request enters the pipeline
+at once and never waits behind another. The grant for slot c + 1 is registered
+at the end of cycle c from the ports' valids, the last grant, the install
+reservation and the open state, by the rules of the interface specification,
+section Slot arbitration. An install reserves its slot a cycle ahead and drops
+both grants for it.
+
+A hint page is decided in its slot. It enters the request register only when
+the slot was granted to a port whose valid is low in that cycle. Install,
+initialization and closed slots are granted to no port, so a hint page never
+takes one of them, and no hint page is looked up between the acceptance of a
+purge and the end of initialization. The hint unit's grant rises one cycle
+after the unit goes idle. The unit forms the next page from byte carries
+registered a cycle early, which is safe because a page stays in the unit for
+at least 8 cycles.
+
+Miss handler
+~~~~~~~~~~~~
+
+The miss handler keeps one entry per walk slot. An entry holds the ASID and
+page, the set, the valid and uncorrectable ways seen by the miss, up to one I
+and one D requester (id and page offset with its lane parities), and flags for
+completing and purged. A way whose word had a double-bit error counts as
+uncorrectable and not valid.
+
+A lookup that did not hit is decided in stage 4 by the rules of the interface
+specification, section Misses and walks, and the table is loaded at the edge
+that ends stage 4. The purge state read by the first rule includes a purge
+accepted in that same cycle. Without it, a miss in stage 4 at acceptance
+allocates an entry that the purge does not mark, and that walk reads the walk
+cache before initialization and installs a translation from before the purge.
+An allocation pulses ``walk_start`` in the next cycle.
+
+Install
+~~~~~~~
+
+The install unit takes one walk end at a time, and only while the block is
+open, so a completion waits from the acceptance of a purge until
+initialization ends. When it takes a completion it marks the entry completing,
+encodes the tag and data codewords into its codeword registers and reserves
+the next slot. The SRAM write data comes straight from those registers, which
+are cleared when initialization starts, so the request register carries only
+the address and the per-way select and write. The unit is free again once its
+slot has entered the request register, so at most every second slot is an
+install.
+
+The victim is chosen at edge 1 of the install slot from the entry's vectors at
+that edge, by the rule of the interface specification, section Install, and
+the round-robin counter moves when the completion is taken. While an install
+of way w in set S is in flight, every busy entry of set S, including one
+allocated in that time, and every lookup of set S in stages 2 to 4 see w as
+valid and not uncorrectable, because these lookups read the set before the
+write. Without the valid mark a walk allocated by one of them would later
+evict the new page while the set still has an invalid way, and without
+clearing the uncorrectable mark the same happens through a way whose
+double-bit error the write has just replaced.
+
+The requesters are read at edge 5 of the install slot, so a request that
+joins the walk in the cycle the completion is taken is answered in that slot.
+The stage-5 merge-parity and concatenation checks cover the completion's
+responses as they cover hits.
+
+Purge
+~~~~~
+
+A purge is accepted only while the block is open, so a purge written during
+initialization is accepted when the block opens. The directory base travels
+with the COMMAND write and is held in the core until acceptance, and a second
+purge written before acceptance replaces it. At acceptance the core loads that
+base into its copy, the ports close and ``walk_purge`` is pulsed. Completions
+and hint pages wait while the block is closed. Initialization starts once the
+pipeline has drained, which means that nothing is in stages 0 to 4 and no
+install is reserved. A hint in progress waits through the purge, and its later
+pages miss in the initialized TLB, so it ends with dropped.
+
+Walk unit interface
+~~~~~~~~~~~~~~~~~~~
+
+The translate unit and the walk unit meet on these signals, all on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``walk_start_valid``
+     - One-cycle pulse that starts a walk in ``walk_start_slot``.
+   * - ``walk_start_vpn``, ``walk_start_asid``
+     - Page (va[56:12]) and ASID of the walk.
+   * - ``walk_start_index_par``
+     - Parity of the five level indexes, va[20:12] in bit 0 up to va[56:48]
+       in bit 4, carried from the request register.
+   * - ``walk_start_asid_par``
+     - Parity of asid[4:0] in bit 0 and of asid[11:5] in bit 1.
+   * - ``done_valid``, ``done_ready``
+     - End of a walk. The walk unit offers its lowest finished slot and holds
+       it until ``done_ready``.
+   * - ``done_slot``, ``done_status``
+     - Slot and status (done, fault, error or retry) of the walk that ended.
+   * - ``done_frame``, ``done_frame_par``, ``done_attr``, ``done_attr_par``
+     - Frame of the 4 KB page with its lanes, attributes with their parity,
+       all zero unless the status is done.
+   * - ``walk_purge``
+     - One-cycle pulse at purge acceptance. The walk unit marks every busy
+       slot purged, and also a slot whose ``walk_start`` arrives in the same
+       cycle.
+   * - ``walk_init_start``, ``walk_init_done``
+     - Start of the walk-cache initialization, pulsed with the TLB's own after
+       every core reset and every purge. ``walk_init_done`` is low from the
+       cycle of ``walk_init_start`` until the 128 sets are written, and after
+       reset until the first initialization ends.
+
+A purge in the same cycle as a walk start must mark the new walk as well.
+Otherwise the walk table holds that slot purged while the walk unit does not,
+and the walk goes on fetching and fills the walk cache with entries read
+around the purge. A purged walk sends no further fetch. A fetch already in the
+request register stays on the pins until the L2 takes it, and the walk ends
+with retry when that fetch's response arrives, or at once when no fetch is
+outstanding. A walk-cache fill or a new fetch that falls on the edge of
+``walk_purge`` is suppressed.
+
+Walk unit
+~~~~~~~~~
+
+Walker A drives the L2 port and walker B only computes. The two are kept as
+separate instances through synthesis and repair with no logic shared between
+them, so that the lockstep compare checks two copies. They compare a 127-bit
+word of each step's results, and a mismatch there restarts the walk. Walker
+B's other outputs are compared in every cycle, and a mismatch there is logged
+as lockstep but restarts nothing.
+
+The address-parity checker compares the parity of the registered sum with the
+predicted lanes, and the predicted lanes drive ``l2_req_addr_par``. The
+carried parity of a level index is split at the byte boundary of the address
+from the parity of the 4 index bits above it. For a large page the frame's
+lanes are predicted from the leaf's lanes and the parity of the virtual
+address bits that fill the frame below the page size, and the attribute parity
+comes from data lane 0. The walk cache serves initialization first, then a
+fill, then a lookup. The error outputs of the walk unit are registered.
 
 Pipelines
 ---------
@@ -155,14 +286,16 @@ edge N is on the pins in cycle N + 1. The hit path registers at six edges.
      - work before the edge
    * - 0
      - south band, at the pins
-     - Request register. The slot was granted a cycle earlier. VA and ASID
-       parity are generated here, and a request with VA bits 63 to 57 set is
-       marked.
+     - Request register with the address and the per-way select and write.
+       The slot was granted a cycle earlier. A request with VA bits 63 to 57
+       set is marked in front of the register.
    * - 1
      - SRAM address pins
-     - Index and write data travel up the four slice channels. The SRAMs
-       capture address and write data at this edge, so the SRAM input latch
-       is this stage's register.
+     - Index and select travel up the four slice channels, with the write
+       data from the install unit's codeword registers. The SRAMs capture
+       address and write data at this edge, so the SRAM input latch is this
+       stage's register. The VA and ASID parities are generated from the
+       request register's outputs and registered here.
    * - 2
      - slice channel
      - SRAM read and SEC-DED check and correction of all 16 words,
@@ -195,16 +328,22 @@ A walk step runs from an entry arriving on ``l2_rsp`` to the next fetch on
    * - edge
      - work before the edge
    * - 0
-     - Entry register.
+     - Entry register. One step enters per cycle, an arriving L2 response
+       ahead of the lowest slot waiting to launch a fetch.
    * - 1
      - Data parity check, entry decode, next index with its predicted parity.
    * - 2
      - Next-address add.
    * - 3
      - Residue check of the registered sum, lockstep compare of walkers A and
-       B, arbitration between walk slots for the L2 port.
+       B.
    * - 4
      - Request register, on the pins in cycle 5.
+
+Because steps enter one at a time, edge 3 has a single candidate and needs no
+arbitration. A step that finds the request register busy at edge 4, or whose
+walk has been purged by then, does not load it and is run again from the
+slot's stored origin.
 
 The residue check has its own cycle because the add and the check do not fit
 one period at SS. With an RVT clock-to-output of about 90 ps, a 64-bit add of
@@ -222,12 +361,19 @@ answers error and is logged. The index parity stored in every tag and data
 word catches an address fault on one array that would return a frame from the
 wrong set with clean ECC and parity.
 
+The walk-cache words carry SEC-DED and the same index parity, and the tag
+word a parity of its region and ASID, so an address fault on a walk-cache
+array turns into a walk-cache miss. Fault lookups with VA bits 63 to 57 set
+read no array.
+
 An L2 response with a data parity error or ``l2_rsp_err`` repeats that fetch
 once, and a second failure ends the walk with error. A residue,
 address-parity or lockstep mismatch is logged and restarts the walk from the
 directory without the walk cache, at most twice, and a third mismatch ends
 the walk with error. Every checker has an enable and an error injection over
-APB, so each one can be exercised from the ports.
+APB, so each one can be exercised from the ports. An injection acts whether
+or not its checker is enabled, and each unit holds an injection off once it
+has acted until control has cleared the armed bit.
 
 An APB purge closes the ports until initialization ends. From the moment the
 core accepts it, a miss starts no walk, and walks in flight install nothing in
@@ -240,6 +386,36 @@ the core's configuration from the APB copy. An APB reset leaves the core's
 configuration alone and refills the APB copy from it. When the resets
 overlap, each copy is restored from the other only if that one is valid, and
 otherwise both take the reset values, so the two never wait on each other.
+
+Size
+----
+
+The first synthesis (ORFS with Yosys at the WC corner, counting both walker
+copies and the 19 macros) gave the cell counts below for each legal value of
+``WALK_SLOTS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30
+
+   * - ``WALK_SLOTS``
+     - cells
+   * - 2
+     - 30,359
+   * - 3
+     - 32,570
+   * - 4
+     - 35,682
+   * - 5
+     - 38,272
+   * - 6
+     - 41,499
+
+Each slot adds about 2,800 cells for the two walkers. No legal size reaches
+the requirements' estimate of about 50,000 cells, and 6 comes nearest, so
+``WALK_SLOTS`` is 6. The 3-bit L2 id covers six slots. At 6 slots the cell
+area is 17,333 um2 including the macros listed under Floorplan, so the logic
+takes about 5,230 um2 before scan insertion and repair.
 
 Floorplan
 ---------
@@ -271,11 +447,15 @@ The macro area follows from the abstracts.
      -
      - 12,102
 
-The logic is estimated at about 7,500 um2 after repair, to be confirmed by
-the first synthesis. At 54 % utilization, counting cells, taps and macros
-over the core, the core needs 19,602 / 0.54, about 36,300 um2. An aspect of
-1.6 to 1 makes it about 241 um wide and 150.6 um high. The outline is fixed at
-RTL freeze from the synthesized area.
+The plan sized the core for about 7,500 um2 of logic after repair. At 54 %
+utilization, counting cells, taps and macros over the core, that core is
+19,602 / 0.54, about 36,300 um2, and an aspect of 1.6 to 1 makes it about
+241 um wide and 150.6 um high. The first synthesis leaves about 2,300 um2
+less logic than that, before scan insertion and repair, so the core comes out
+smaller than planned. The outline is fixed at RTL freeze from the synthesized
+area, and the placed design's figures are in the run records under
+``runs/``. The widths and heights below are derived for the planned core and
+are checked against the frozen outline.
 
 The arrays form four way-pair slices. Slice s holds ways 2s and 2s + 1 on
 either side of a vertical logic channel of about 16 um, with the array pins
@@ -314,8 +494,10 @@ From south to north the core is stacked as follows.
      - APB logic, synchronizers, ``pm_`` registers.
 
 The rows, the gap and the north band take 42 + 20 + 42 + 8 = 112 um. Of the
-core height that leaves 38.6 um, and the south band keeps 34 to 38 um of it
-once the halo under the data row is taken. A walk-cache array is 21.6 um
+planned core height that leaves 38.6 um, and the south band keeps 34 to 38 um
+of it once the halo under the data row is taken. A smaller outline takes its
+height from the south band, which needs the core to stay at least 146 um
+high. A walk-cache array is 21.6 um
 high, which leaves 12 to 16 um of cell rows beside it in the band.
 
 The sensor sits in the gap between slices 1 and 2, clear of every channel.
@@ -458,8 +640,11 @@ runs, selected by name, which together take less than 40 seconds.
 
 Two Murphi models, one of the walk messages and one of the lookup pipeline
 with its walk slots and installs, are checked by ``make model`` outside CI.
-Their scope and what they leave out are described in the model notes
-(``doc/models.rst``), and each counterexample they find becomes a bench case.
+Their scope and what they leave out are described in the protocol model
+notes. The rules that their counterexamples forced are written into the
+sections Slot arbiter, Miss handler, Install, Purge and Walk unit interface
+above. Each counterexample becomes a directed case of a twelfth run,
+``test=review``, which is not yet in the bench.
 
 Sign-off
 --------
@@ -498,5 +683,10 @@ CI runs ``signoff run --only lock,design,bench``, the flow through global
 placement, the floorplan check and ``signoff run --early`` on every landing.
 ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the
 command and the scripts. A target that is not yet met stands in
-``signoff/pending`` with its figure. None of these runs has been made yet, and
-every figure in this document is a plan or an estimate.
+``signoff/pending`` with its figure.
+
+The eleven bench runs pass under ``signoff run --only lock,design,bench`` on
+the current RTL, and ``make model`` passes. The cell counts and areas in
+section Size are from the first synthesis, the placed design's figures are in
+the run records, and every other figure in this document is a plan or an
+estimate until ``make signoff`` has run.

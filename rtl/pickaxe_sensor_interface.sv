@@ -19,6 +19,7 @@ module pickaxe_sensor_interface (
   logic [3:0] prescale;
   logic [7:0] interval_count;
   logic       conversion_due;
+  logic       started;
 
   // conversion timer
   assign conversion_due = (prescale == 4'd15) & (interval_count == 8'd0);
@@ -37,11 +38,16 @@ module pickaxe_sensor_interface (
     end
   end
 
+  // a conversion started before presetn may still deliver a reading, so readings count only after our own first start
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       sensor_start <= 1'b0;
+      started <= 1'b0;
     end else begin
       sensor_start <= sensor_enable & conversion_due;
+      if (sensor_start) begin
+        started <= 1'b1;
+      end
     end
   end
 
@@ -53,8 +59,8 @@ module pickaxe_sensor_interface (
       pm_droop <= '0;
       reading_valid <= 1'b0;
     end else begin
-      pm_valid <= sensor_valid;
-      if (sensor_valid) begin
+      pm_valid <= sensor_valid & started;
+      if (sensor_valid & started) begin
         pm_temp <= sensor_temp;
         pm_droop <= sensor_droop;
         reading_valid <= 1'b1;

@@ -43,6 +43,35 @@ module pickaxe_walk_cache
 
   localparam int SLOT_BITS = $clog2(WALK_SLOTS);
 
+  // data bits to codeword positions
+  function automatic logic [63:0] positions(input logic [56:0] bits);
+    int next;
+    positions = '0;
+    next = 0;
+    for (int p = 1; p < 64; p++) begin
+      if ((p & (p - 1)) != 0) begin
+        positions[p] = bits[next];
+        next = next + 1;
+      end
+    end
+  endfunction
+
+  function automatic logic [5:0] syndrome_of(input logic [63:0] codeword);
+    syndrome_of = '0;
+    for (int j = 0; j < 6; j++) begin
+      for (int p = 1; p < 64; p++) begin
+        if (((p >> j) & 1) == 1) begin
+          syndrome_of[j] = syndrome_of[j] ^ codeword[p];
+        end
+      end
+    end
+  endfunction
+
+  // codeword positions of the checked fields
+  localparam logic [63:0] TAG_PARITY_SPAN = positions((57'hFFFF_FFFF << WC_TAG_REGION_LOW) | (57'd1 << WC_TAG_PARITY));
+  localparam logic [63:0] TAG_INDEX_SPAN = positions(57'd1 << WC_TAG_INDEX_PARITY);
+  localparam logic [63:0] DATA_INDEX_SPAN = positions(57'd1 << WC_DATA_INDEX_PARITY);
+
   logic        initializing;
   logic        initialized;
   logic [6:0]  init_index;
@@ -69,7 +98,7 @@ module pickaxe_walk_cache
   logic [31:0]          read_page;
 
   logic [56:0] tag_read_word;
-  // the stored parities are covered by SEC-DED and are not checked again on a read
+  // the data word's bits above its index parity are always zero
   /* verilator lint_off UNUSEDSIGNAL */
   logic [56:0] data_read_word;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -77,6 +106,13 @@ module pickaxe_walk_cache
   logic        tag_uncorrectable;
   logic        data_corrected;
   logic        data_uncorrectable;
+  logic [5:0]  tag_syndrome;
+  logic [5:0]  data_syndrome;
+  logic        tag_flip;
+  logic        data_flip;
+  logic        index_parity_error;
+  logic        tag_parity_error;
+  logic        parity_error;
   logic        hit;
 
   // initialization, 128 zero codewords
@@ -199,11 +235,23 @@ module pickaxe_walk_cache
     .uncorrectable (data_uncorrectable)
   );
 
+  // Parities are checked on a valid word only, since an initialized word holds zero parities, and a mismatch misses and counts as uncorrectable.
+  // The checks use the raw word and the bit that correction flips, a shorter path than the parity of the corrected word.
+  assign tag_syndrome = syndrome_of(tag_read_data);
+  assign data_syndrome = syndrome_of(data_read_data);
+  assign tag_flip = check_ecc && ^tag_read_data;
+  assign data_flip = check_ecc && ^data_read_data;
+  assign tag_parity_error = ^(tag_read_data & TAG_PARITY_SPAN) ^ (tag_flip && TAG_PARITY_SPAN[tag_syndrome]);
+  assign index_parity_error = (^(tag_read_data & TAG_INDEX_SPAN) ^ (tag_flip && TAG_INDEX_SPAN[tag_syndrome])) != ^read_index
+                              || (^(data_read_data & DATA_INDEX_SPAN) ^ (data_flip && DATA_INDEX_SPAN[data_syndrome])) != ^read_index;
+  assign parity_error = check_ecc && tag_read_word[WC_TAG_VALID] && (index_parity_error || tag_parity_error);
+
   assign hit = tag_read_word[WC_TAG_VALID] && tag_read_word[WC_TAG_REGION_LOW +: 20] == read_region
-               && tag_read_word[WC_TAG_ASID_LOW +: 12] == read_asid && !tag_uncorrectable && !data_uncorrectable;
+               && tag_read_word[WC_TAG_ASID_LOW +: 12] == read_asid && !tag_uncorrectable && !data_uncorrectable
+               && !parity_error;
 
   assign corrected = read_valid && (tag_corrected || data_corrected);
-  assign uncorrectable = read_valid && (tag_uncorrectable || data_uncorrectable);
+  assign uncorrectable = read_valid && (tag_uncorrectable || data_uncorrectable || parity_error);
   assign event_slot = read_slot;
   assign event_index = read_index;
   assign event_page = read_page;
