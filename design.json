@@ -89,7 +89,8 @@
       "+test=purge",
       "+test=apb",
       "+test=collisions",
-      "+test=random"
+      "+test=random",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

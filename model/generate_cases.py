@@ -38,6 +38,7 @@ OP_TIMEOUT = 23
 OP_L2_MARK = 24
 OP_L2_CHECK = 25
 OP_ERRORS = 26
+OP_EVENTS = 27
 
 WAIT = 1 << 0
 HIT = 1 << 1
@@ -49,11 +50,27 @@ ALTERNATE = 1 << 6
 USE_ID = 1 << 7
 LATENCY6 = 1 << 8
 MISS = 1 << 9
+L2_FINAL = 1 << 10
 
 APB_SLVERR = 1 << 0
 APB_RANGE = 1 << 1
 APB_CAPTURE = 1 << 2
 APB_ANY_SLVERR = 1 << 3
+APB_BACKGROUND = 1 << 4
+APB_PHASE = 1 << 5
+
+EVENTS_ARM = 1 << 0
+EVENTS_OFFSET = 1 << 1
+EVENTS_COVERED = 1 << 2
+EVENTS_CLOSED_L2 = 1 << 3
+
+EVENT_ACCEPT_I = 0
+EVENT_ACCEPT_D = 1
+EVENT_HINT = 2
+EVENT_INSTALL = 3
+EVENT_CLOSE = 4
+EVENT_REOPEN = 5
+EVENT_RESPONSE = 6
 
 PORT_I = 0
 PORT_D = 1
@@ -123,8 +140,8 @@ class Case:
         self.lines.append(self.encode(opcode, **fields))
 
     def request(self, port, va, asid, wait=True, flags=0, sequential=True, l2=None, use_id=None,
-                alternate=None, expect=None):
-        result = self.model.translate(va, asid)
+                alternate=None, expect=None, translate=True):
+        result = self.model.translate(va, asid) if translate else expect
         if expect is not None:
             result = expect
         if wait:
@@ -159,10 +176,14 @@ class Case:
     def timeout(self, cycles):
         self.command(OP_TIMEOUT, b=cycles)
 
-    def apb_write(self, offset, data, any_error=False):
+    def apb_write(self, offset, data, any_error=False, background=False, phase=None, start=0):
         error = self.model.apb_write(offset, data)
         flags = APB_ANY_SLVERR if any_error else (APB_SLVERR if error else 0)
-        self.command(OP_APB_WRITE, flags=flags, a=offset, b=data)
+        if background:
+            flags |= APB_BACKGROUND
+        if phase is not None:
+            flags |= APB_PHASE
+        self.command(OP_APB_WRITE, flags=flags, a=offset, b=data, count=phase or 0, limit=start)
 
     def apb_read(self, offset, mask=0xFFFFFFFF, capture=False, value=None):
         read, error = self.model.apb_read(offset)
@@ -171,9 +192,6 @@ class Case:
         flags = (APB_SLVERR if error else 0) | (APB_CAPTURE if capture else 0)
         self.command(OP_APB_READ, flags=flags, a=offset, b=read, alternate=mask)
         return read
-
-    def apb_read_range(self, offset, low, high):
-        self.command(OP_APB_READ, flags=APB_RANGE, a=offset, count=low, limit=high)
 
     def poll(self, offset, value, mask, tries=400):
         self.command(OP_APB_POLL, a=offset, b=value, alternate=mask, count=tries)
@@ -223,12 +241,9 @@ class Case:
         for offset in m.COUNTER_REGISTERS:
             self.apb_write(offset, 0)
 
-    def check_errors(self, overflow_free=True, mismatch_range=None):
+    def check_errors(self, overflow_free=True):
         for offset in m.COUNTER_REGISTERS:
-            if offset == m.REG_MISMATCH_COUNT and mismatch_range:
-                self.apb_read_range(offset, *mismatch_range)
-            else:
-                self.apb_read(offset)
+            self.apb_read(offset)
         log, _ = self.model.apb_read(m.REG_ERROR_LOG)
         mask = 0xFFFFFFFF
         error_class = ((log >> 24) & 0xF) - 1
@@ -246,6 +261,18 @@ class Case:
     def arm(self, injection):
         self.apb_write(m.REG_INJECT, 1 << injection)
         self.apb_read(m.REG_INJECT)
+
+    def arm_events(self, address=m.MASK64):
+        self.command(OP_EVENTS, flags=EVENTS_ARM, a=address)
+
+    def offset(self, later, earlier):
+        self.command(OP_EVENTS, flags=EVENTS_OFFSET, count=later, limit=earlier)
+
+    def covered(self, low, high):
+        self.command(OP_EVENTS, flags=EVENTS_COVERED, count=low + 128, limit=high + 128)
+
+    def closed_l2(self, limit):
+        self.command(OP_EVENTS, flags=EVENTS_CLOSED_L2, count=limit)
 
     def page(self, va, asid, translation):
         self.command(OP_PAGE, a=va, asid=asid, status=translation.status, frame=translation.frame,
@@ -539,7 +566,7 @@ def case_errors():
         if injection == m.INJECT_LOCKSTEP:
             case.check_errors()
         else:
-            case.check_errors(overflow_free=False, mismatch_range=(1, 2))
+            case.check_errors(overflow_free=False)
         case.request(PORT_I, second, asid)
 
     # walk-cache single and double errors on fill
@@ -1148,9 +1175,385 @@ def case_random():
     case.write()
 
 
+def case_review():
+    case = Case("review", 22)
+    base = random_base(case.rng)
+    second_base = random_base(case.rng)
+    tables = case.tables(base)
+    second = case.tables(second_base)
+    case.power_on()
+    case.set_base(base)
+    case.l2_config(2, 2)
+    asid = 0x4D6
+    used = set()
+
+    def fresh(count=1, region=None):
+        return fresh_pages(case, tables, asid, count, region=region, avoid_sets=used)
+
+    def free_set(index_parity=None):
+        while True:
+            set_index = case.rng.getrandbits(8)
+            if set_index not in used and index_parity in (None, m.parity(set_index)):
+                used.add(set_index)
+                return set_index
+
+    def in_set(set_index):
+        va = (case.rng.getrandbits(37) << 20) | (set_index << 12)
+        tables.map(asid, va, case.rng.getrandbits(40), case.rng.getrandbits(8))
+        return va
+
+    def leaf(va):
+        return tables.entry_address(asid, va, 1)
+
+    # offsets with both offset lanes of odd parity
+    offsets = (0xB6D, 0x7F1, 0x4A8, 0xD13)
+
+    # every way of four sets, frames and attributes complemented between the two sets of a pair
+    full = 0xFF_FFFF_FFFF
+    filled = []
+    for pair in range(2):
+        frames = [case.rng.getrandbits(40) for _ in range(8)]
+        attrs = [case.rng.getrandbits(8) for _ in range(8)]
+        for side in range(2):
+            set_index = free_set(index_parity=side)
+            for way in range(8):
+                va = (case.rng.getrandbits(37) << 20) | (set_index << 12)
+                tables.map(asid, va, frames[way] ^ (full if side else 0), attrs[way] ^ (0xFF if side else 0))
+                filled.append(va)
+    for number, va in enumerate(filled):
+        case.request(number % 2, va | case.rng.getrandbits(12), asid)
+    for number, va in enumerate(filled):
+        case.request(1 - number % 2, va | case.rng.getrandbits(12), asid)
+    for va in filled:
+        old = case.model.expected(va, asid)
+        case.change_memory(leaf(va), m.pte_encode(1, 1, old.attr ^ 0xFF, old.frame ^ full))
+    case.apb_write(m.REG_COMMAND, 1)
+    case.poll_open()
+    for number, va in enumerate(filled):
+        case.request(number % 2, va | case.rng.getrandbits(12), asid)
+
+    # writes to other core registers leave CORRECTED_COUNT alone
+    case.clear_errors()
+    page = fresh()[0]
+    case.arm(m.INJECT_TLB_SINGLE)
+    case.request(PORT_I, page | 0x321, asid)
+    case.request(PORT_D, page | 0x654, asid)
+    case.request(PORT_I, page, asid)
+    case.apb_read(m.REG_CORRECTED_COUNT)
+    for offset, data in ((m.REG_ERROR_LOG, 0), (m.REG_UNCORRECTABLE_COUNT, 0), (m.REG_PARITY_COUNT, 0),
+                         (m.REG_L2_ERROR_COUNT, 0), (m.REG_MISMATCH_COUNT, 0), (m.REG_INJECT, 0),
+                         (m.REG_COMMAND, 0), (m.REG_CHECK_ENABLE, m.CHECK_ALL),
+                         (m.REG_DIR_BASE_LOW, base & 0xFFFFFFFF), (m.REG_SENSOR_CONTROL, 0x0001)):
+        case.apb_write(offset, data)
+        case.apb_read(m.REG_CORRECTED_COUNT)
+    case.check_errors()
+
+    # fault and error completions carry no page offset
+    faulting = []
+    for number, (shape, level) in enumerate((("absent", 5), ("absent", 4), ("absent", 3), ("absent", 2),
+                                              ("absent", 1), ("leaf", 5), ("leaf", 4), ("table", 1))):
+        va = va_of(case.rng.getrandbits(27), case.rng.getrandbits(18))
+        fault_asid = 0x600 + number
+        if shape == "absent":
+            tables.not_present(fault_asid, va, level)
+        elif shape == "leaf":
+            tables.leaf_at(fault_asid, va, level)
+        else:
+            tables.non_leaf_level_one(fault_asid, va)
+        faulting.append((va, fault_asid))
+    for number, (va, fault_asid) in enumerate(faulting):
+        case.request(number % 2, va | offsets[number % 4], fault_asid)
+        case.request(1 - number % 2, va | offsets[(number + 1) % 4], fault_asid)
+    tables.invalid_root(0x7A2)
+    for port in (PORT_I, PORT_D):
+        case.request(port, va_of(case.rng.getrandbits(27), case.rng.getrandbits(18)) | offsets[port], 0x7A2)
+    case.clear_errors()
+    for port in (PORT_I, PORT_D):
+        case.l2_corrupt(2, port == PORT_I)
+        case.request(port, fresh()[0] | offsets[port + 2], asid)
+    case.check_errors()
+
+    # a retry completion of a purged walk carries no page offset
+    page = fresh()[0]
+    after = case.model.expected(page, asid)
+    case.command(OP_WAIT_L2, flags=1, a=leaf(page))
+    case.command(OP_L2_HOLD, a=leaf(page), b=300)
+    case.request(PORT_I, page | offsets[0], asid, wait=False, sequential=False, flags=FIRST_RETRY, expect=after,
+                 translate=False)
+    case.request(PORT_D, page | offsets[1], asid, wait=False, sequential=False, flags=FIRST_RETRY, expect=after,
+                 translate=False)
+    case.command(OP_WAIT_L2, a=leaf(page))
+    case.apb_write(m.REG_COMMAND, 1)
+    case.sync()
+    case.poll_open()
+    case.model.translate(page, asid)
+
+    # walk slot 1 installs into the set before walk slot 0
+    for prefilled in (0, 3, 6):
+        set_index = free_set()
+        for number in range(prefilled):
+            case.request(number % 2, in_set(set_index), asid)
+        first, later = in_set(set_index), in_set(set_index)
+        case.command(OP_L2_HOLD, a=leaf(first), b=200)
+        case.request(PORT_I, first | offsets[2], asid, wait=False, sequential=False, translate=False,
+                     expect=case.model.expected(first, asid))
+        case.wait(3)
+        case.request(PORT_D, later | offsets[3], asid, wait=False, sequential=False, translate=False,
+                     expect=case.model.expected(later, asid))
+        case.sync()
+        case.model.translate(later, asid)
+        case.model.translate(first, asid)
+        case.request(PORT_D, first, asid, l2=(0, 0))
+        case.request(PORT_I, later, asid, l2=(0, 0))
+
+    # a third walker mismatch ends the walk with error, in walk slots 0 and 1
+    case.clear_errors()
+    directory = (case.model.core_base & ~0x7FFF) + 8 * asid
+    other_asid = 0x19C
+    for slot, injection, error_class in ((0, m.INJECT_RESIDUE, m.ERROR_RESIDUE),
+                                          (1, m.INJECT_LOCKSTEP, m.ERROR_LOCKSTEP),
+                                          (1, m.INJECT_RESIDUE, m.ERROR_RESIDUE)):
+        if slot:
+            blocker = va_of(case.rng.getrandbits(27), case.rng.getrandbits(18))
+            tables.map(other_asid, blocker, case.rng.getrandbits(40), case.rng.getrandbits(8))
+            case.command(OP_L2_HOLD, a=(case.model.core_base & ~0x7FFF) + 8 * other_asid, b=2400)
+            case.request(PORT_D, blocker, other_asid, wait=False, sequential=False, translate=False,
+                         expect=case.model.expected(blocker, other_asid))
+            case.wait(20)
+        page = fresh()[0]
+        case.command(OP_L2_HOLD, a=directory, b=400)
+        case.command(OP_WAIT_L2, flags=1, a=directory)
+        case.request(PORT_I, page | offsets[slot], asid, wait=False, sequential=False, translate=False,
+                     expect=m.Translation(m.STATUS_ERROR))
+        for mismatch in range(3):
+            case.command(OP_WAIT_L2, a=directory)
+            if mismatch < 2:
+                case.command(OP_L2_HOLD, a=directory, b=400)
+                case.command(OP_WAIT_L2, flags=1, a=directory)
+            case.arm(injection)
+            case.model.armed = 0
+            case.model.report([error_class], slot, 0, page)
+        case.sync()
+        case.check_errors()
+        if slot:
+            case.model.translate(blocker, other_asid)
+
+    # walk slot 1 beside a walk slot 0 that has restarted twice, first with a walk-cache hit, then with a mismatch
+    case.clear_errors()
+    restarted, mismatched = fresh(2)
+    cached, beside = fresh(2, region=case.rng.getrandbits(27))
+    case.request(PORT_D, cached, asid)
+    other_directory = (case.model.core_base & ~0x7FFF) + 8 * other_asid
+    tables.map(other_asid, mismatched, case.rng.getrandbits(40), case.rng.getrandbits(8))
+    case.command(OP_L2_HOLD, a=directory, b=400)
+    case.command(OP_WAIT_L2, flags=1, a=directory)
+    case.request(PORT_I, restarted | offsets[2], asid, wait=False, sequential=False, translate=False,
+                 expect=case.model.expected(restarted, asid))
+    for hold in (400, 1600):
+        case.command(OP_WAIT_L2, a=directory)
+        case.command(OP_L2_HOLD, a=directory, b=hold)
+        case.command(OP_WAIT_L2, flags=1, a=directory)
+        case.arm(m.INJECT_RESIDUE)
+        case.model.armed = 0
+        case.model.report([m.ERROR_RESIDUE], 0, 0, restarted)
+    case.command(OP_WAIT_L2, a=directory)
+    case.request(PORT_D, beside | offsets[1], asid, sequential=False, translate=False,
+                 expect=case.model.expected(beside, asid), l2=(2, 2))
+    case.command(OP_L2_HOLD, a=other_directory, b=400)
+    case.command(OP_WAIT_L2, flags=1, a=other_directory)
+    case.request(PORT_D, mismatched | offsets[3], other_asid, wait=False, sequential=False, translate=False,
+                 expect=case.model.expected(mismatched, other_asid))
+    case.command(OP_WAIT_L2, a=other_directory)
+    case.arm(m.INJECT_RESIDUE)
+    case.model.armed = 0
+    case.model.report([m.ERROR_RESIDUE], 1, 0, mismatched)
+    case.sync()
+    case.check_errors()
+    case.model.translate(restarted, asid)
+    case.model.translate(beside, asid)
+    case.model.translate(mismatched, other_asid)
+
+    # A leaf whose attribute lane comes back with bad parity, with the L2 parity checker off, fails the merge
+    # check of its completion slot, which then answers error. The page is not asked again.
+    case.apb_write(m.REG_CHECK_ENABLE, m.CHECK_ALL & ~(1 << m.CHECK_L2_PARITY))
+    case.clear_errors()
+    for port in (PORT_I, PORT_D):
+        region = case.rng.getrandbits(27)
+        warmed, damaged = fresh(2, region=region)
+        case.request(port, warmed, asid)
+        case.command(OP_L2_HOLD, a=leaf(damaged), b=60)
+        case.command(OP_WAIT_L2, flags=1, a=leaf(damaged))
+        case.request(port, damaged | offsets[port], asid, wait=False, sequential=False, translate=False,
+                     expect=m.Translation(m.STATUS_ERROR))
+        case.command(OP_WAIT_L2, a=leaf(damaged))
+        case.command(OP_L2_CORRUPT, count=1)
+        case.sync()
+        case.model.report([m.ERROR_MERGE_PARITY], 0, m.bits(damaged, 19, 12), damaged)
+    case.apb_write(m.REG_CHECK_ENABLE, m.CHECK_ALL)
+    case.apb_read(m.REG_PARITY_COUNT)
+    case.apb_read(m.REG_L2_ERROR_COUNT)
+
+    # hit-path injections wait for a hit, past fault and error completions
+    resident = fresh()[0]
+    case.request(PORT_I, resident, asid)
+    for injection in (m.INJECT_MERGE_PARITY, m.INJECT_CONCAT_PARITY):
+        case.clear_errors()
+        case.arm(injection)
+        for port in (PORT_D, PORT_I):
+            va, fault_asid = faulting[injection + port]
+            case.request(port, va | offsets[port], fault_asid)
+            case.l2_corrupt(2, False)
+            case.request(port, fresh()[0] | offsets[port + 2], asid)
+        case.apb_read(m.REG_INJECT)
+        case.request(PORT_D, resident | offsets[1], asid)
+        case.check_errors()
+
+    # hint page in the install slot
+    case.l2_config(3, 3)
+    hinted = fresh()[0]
+    case.request(PORT_D, hinted, asid)
+    for stretch, delay in [(stretch, delay) for stretch in (0, 1) for delay in range(54, 66)]:
+        page = fresh()[0]
+        if stretch:
+            case.command(OP_L2_HOLD, a=leaf(page), b=4)
+        case.arm_events()
+        case.request(PORT_I, page | offsets[delay % 4], asid, wait=False, sequential=False)
+        case.wait(delay)
+        case.hint(hinted >> 12, 0, asid, wait=False)
+        case.sync()
+        case.offset(EVENT_HINT, EVENT_INSTALL)
+    case.covered(-3, 1)
+
+    # install into a set read by a lookup still in flight
+    # idle grants alternate between the ports, so a one-cycle longer leaf fetch moves the I port to the other parity
+    for stretch, delay in [(stretch, delay) for stretch in (0, 1) for delay in range(54, 62)]:
+        set_index = free_set()
+        first, later = in_set(set_index), in_set(set_index)
+        if stretch:
+            case.command(OP_L2_HOLD, a=leaf(first), b=4)
+        case.arm_events()
+        case.request(PORT_D, first, asid, wait=False, sequential=False, translate=False,
+                     expect=case.model.expected(first, asid))
+        case.wait(delay)
+        case.request(PORT_I, later, asid, wait=False, sequential=False, translate=False,
+                     expect=case.model.expected(later, asid))
+        case.sync()
+        case.offset(EVENT_ACCEPT_I, EVENT_INSTALL)
+        case.model.translate(first, asid)
+        case.model.translate(later, asid)
+        case.request(PORT_D, first | 0x5A5, asid, l2=(0, 0))
+        case.request(PORT_I, later | 0xA5A, asid, l2=(0, 0))
+    case.covered(-5, -1)
+
+    # uncorrectable mark left after an install
+    for delay in range(3):
+        set_index = free_set()
+        first, later = in_set(set_index), in_set(set_index)
+        case.arm(m.INJECT_TLB_DOUBLE)
+        case.request(PORT_D, first, asid)
+        case.clear_errors()
+        case.command(OP_L2_HOLD, a=leaf(first), b=150)
+        case.request(PORT_I, later, asid, wait=False, sequential=False, translate=False,
+                     expect=case.model.expected(later, asid))
+        case.wait(delay)
+        case.request(PORT_D, first | offsets[delay], asid, wait=False, sequential=False, translate=False,
+                     expect=case.model.expected(first, asid), flags=NOT_RESIDENT)
+        case.sync()
+        case.model.translate(later, asid)
+        # the second miss read the set before the first walk rewrote the bad way, and counts it again
+        case.model.report([m.ERROR_TLB_UNCORRECTABLE], 0, set_index, first)
+        case.model.translate(first, asid)
+        case.request(PORT_I, later, asid, l2=(0, 0))
+        case.request(PORT_D, first, asid, l2=(0, 0))
+
+        # with the two lookups presented together, the arbiter decides which one reads the bad way first
+        for offset in m.COUNTER_REGISTERS:
+            case.apb_read(offset)
+        case.apb_read(m.REG_ERROR_LOG)
+        case.command(OP_APB_READ, flags=APB_CAPTURE, a=m.REG_ERROR_ADDRESS, alternate=0)
+        case.command(OP_CAPTURE_IN, a=m.bits(later, 43, 12), b=m.bits(first, 43, 12))
+
+    # purge accepted while a miss is in stage 4, on each port
+    for port in (PORT_I, PORT_D):
+        for phase, delay in [(phase, delay) for phase in (0, 1) for delay in range(10, 22)]:
+            region = case.rng.getrandbits(27)
+            page, neighbour = fresh(2, region=region)
+            case.l2_config(2, 2)
+            case.request(1 - port, neighbour, asid)
+            level2 = tables.new_table()
+            level1 = tables.new_table()
+            frame = case.rng.getrandbits(40)
+            tables.write((level2 << 12) + 8 * m.level_index(page, 2), m.pte_encode(1, 0, 0x00, level1), True)
+            tables.write((level1 << 12) + 8 * m.level_index(page, 1), m.pte_encode(1, 1, 0x3C, frame), False)
+            case.change_memory(tables.entry_address(asid, page, 3), m.pte_encode(1, 0, 0x00, level2), True)
+            after = case.model.expected(page, asid)
+            case.l2_config(40, 40)
+            case.arm_events()
+            case.apb_write(m.REG_COMMAND, 1, background=True, phase=phase)
+            case.wait(delay)
+            case.request(port, page | offsets[delay % 4], asid, wait=False, sequential=False, translate=False,
+                         use_id=0, expect=after, flags=L2_FINAL, l2=(6, 6))
+            case.sync()
+            case.poll_open()
+            case.offset(EVENT_CLOSE, EVENT_ACCEPT_I + port)
+            case.closed_l2(1)
+            case.model.translate(page, asid)
+        case.covered(1, 9)
+
+    # walk start and walk_purge in one cycle
+    for phase, delay in [(phase, delay) for phase in (0, 1) for delay in range(10, 22)]:
+        page = fresh()[0]
+        case.arm_events()
+        case.apb_write(m.REG_COMMAND, 1, background=True, phase=phase)
+        case.wait(delay)
+        case.request(PORT_I, page | offsets[delay % 4], asid, wait=False, sequential=False, translate=False,
+                     use_id=0, expect=case.model.expected(page, asid), flags=L2_FINAL, l2=(6, 6))
+        case.sync()
+        case.poll_open()
+        case.offset(EVENT_CLOSE, EVENT_ACCEPT_I)
+        case.closed_l2(1)
+        case.model.translate(page, asid)
+    case.covered(1, 9)
+
+    # walk_purge acting before a level-3 fill
+    case.l2_config(3, 3)
+    for phase, hold in [(phase, hold) for phase in (0, 1) for hold in range(1, 14)]:
+        page = fresh()[0]
+        level3 = tables.entry_address(asid, page, 3)
+        case.command(OP_L2_HOLD, a=level3, b=hold)
+        case.arm_events(level3)
+        case.apb_write(m.REG_COMMAND, 1, background=True, phase=phase, start=3)
+        case.request(PORT_D, page | offsets[hold % 4], asid, wait=False, sequential=False, translate=False,
+                     expect=case.model.expected(page, asid), flags=L2_FINAL, l2=(6, 6))
+        case.sync()
+        case.poll_open()
+        case.offset(EVENT_CLOSE, EVENT_RESPONSE)
+        case.closed_l2(1)
+        case.model.translate(page, asid)
+    case.covered(0, 7)
+
+    # a walk between the two writes of the directory base uses the old base
+    pages = []
+    for _ in range(4):
+        va = va_of(case.rng.getrandbits(27), case.rng.getrandbits(18))
+        tables.map(asid, va, case.rng.getrandbits(40), case.rng.getrandbits(8))
+        second.map(asid, va, case.rng.getrandbits(40), case.rng.getrandbits(8))
+        pages.append(va)
+    case.l2_config(2, 2)
+    case.apb_write(m.REG_DIR_BASE_LOW, second_base & 0xFFFFFFFF)
+    case.request(PORT_I, pages[0], asid)
+    case.apb_write(m.REG_DIR_BASE_HIGH, second_base >> 32)
+    case.request(PORT_D, pages[1], asid)
+    case.apb_write(m.REG_COMMAND, 1)
+    case.poll_open()
+    for number, va in enumerate(pages):
+        case.request(number % 2, va | offsets[number], asid)
+    case.write()
+
+
 def main():
     for builder in (case_workload, case_miss, case_hint, case_errors, case_reset_core, case_reset_apb,
-                    case_reset_overlap, case_purge, case_apb, case_collisions, case_random):
+                    case_reset_overlap, case_purge, case_apb, case_collisions, case_random, case_review):
         builder()
 
 

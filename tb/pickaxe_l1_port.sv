@@ -253,7 +253,7 @@ module pickaxe_l1_port
         resident_at_accept[current.id] = resident.exists(page_key(current.va, current.asid))
                                          && current.va[63:57] == 0 && !purge_pending;
         epoch_at_accept[current.id] = epoch;
-        if (!current.answered) begin
+        if (!current.answered || current.flags[REQUEST_L2_FINAL]) begin
           waiting[current.id].l2_start = l2_requests;
         end
         presenting = 0;

@@ -138,6 +138,9 @@ module pickaxe_l2_responder
           corrupt = 1;
         end
         last_corrupted[chosen] = corrupt;
+        if (events_armed && pending_address[chosen] == event_address && event_cycle[EVENT_RESPONSE] < 0) begin
+          event_cycle[EVENT_RESPONSE] = longint'(cycle) + 1;
+        end
         driven_corrupt = corrupt;
         pending[chosen] = 0;
         rsp_valid <= 1;

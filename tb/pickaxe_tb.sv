@@ -287,6 +287,21 @@ module pickaxe_tb;
     end
   end
 
+  // each ready is gated by its raw reset pin, so it falls with the pin and not at a later edge
+  always @(negedge rst_n) begin
+    #0.001;
+    if (itlb_req_ready === 1'b1 || dtlb_req_ready === 1'b1 || hint_req_ready === 1'b1) begin
+      fail("a request ready still high just after rst_n fell");
+    end
+  end
+
+  always @(negedge presetn) begin
+    #0.001;
+    if (apb_pready === 1'b1) begin
+      fail("apb_pready still high just after presetn fell");
+    end
+  end
+
   always @(posedge pclk or negedge pclk) begin
     if (presetn === 1'b0 && apb_pready === 1'b1) begin
       fail("apb_pready is high while presetn is low");
@@ -326,6 +341,44 @@ module pickaxe_tb;
       end
     end else begin
       pm_seen <= 0;
+    end
+  end
+
+  // timing events
+  int both_low_run = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && events_armed) begin
+      if (itlb_req_valid && itlb_req_ready && event_cycle[EVENT_ACCEPT_I] < 0) begin
+        event_cycle[EVENT_ACCEPT_I] = longint'(cycle);
+      end
+      if (dtlb_req_valid && dtlb_req_ready && event_cycle[EVENT_ACCEPT_D] < 0) begin
+        event_cycle[EVENT_ACCEPT_D] = longint'(cycle);
+      end
+      if (hint_req_valid && hint_req_ready && event_cycle[EVENT_HINT] < 0) begin
+        event_cycle[EVENT_HINT] = longint'(cycle);
+      end
+      if (l2_req_valid && l2_req_ready) begin
+        l2_request_cycles.push_back(longint'(cycle));
+      end
+
+      // one cycle with both grants low is an install slot, three or more a closed block
+      if (!itlb_req_ready && !dtlb_req_ready) begin
+        both_low_run++;
+        if (both_low_run == 3 && event_cycle[EVENT_CLOSE] < 0) begin
+          event_cycle[EVENT_CLOSE] = longint'(cycle) - 2;
+        end
+      end else begin
+        if (both_low_run == 1 && event_cycle[EVENT_INSTALL] < 0) begin
+          event_cycle[EVENT_INSTALL] = longint'(cycle) - 1;
+        end
+        if (both_low_run >= 3 && event_cycle[EVENT_CLOSE] >= 0 && event_cycle[EVENT_REOPEN] < 0) begin
+          event_cycle[EVENT_REOPEN] = longint'(cycle);
+        end
+        both_low_run = 0;
+      end
+    end else begin
+      both_low_run = 0;
     end
   end
 
@@ -370,10 +423,87 @@ module pickaxe_tb;
     end
   endtask
 
+  bit apb_busy = 0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit error);
+                            output logic [31:0] read_data, output bit error, input bit claimed = 0);
+    if (!claimed) begin
+      while (apb_busy) begin
+        @(posedge pclk);
+      end
+      apb_busy = 1;
+    end
     u_apb.access(write, address, data, read_data, error);
+    apb_busy = 0;
   endtask
+
+  task automatic apb_write_command(input command_t c, input bit claimed = 0);
+    logic [31:0] read_data;
+    bit error;
+    bit purge;
+    purge = c.a[11:0] == 12'h004 && c.b[0];
+    if (purge) begin
+      purge_pending = 1;
+      resident.delete();
+      epoch++;
+    end
+    apb_access(1, c.a[11:0], c.b[31:0], read_data, error, claimed);
+    if (!c.flags[APB_ANY_SLVERR] && error != c.flags[APB_SLVERR]) begin
+      fail($sformatf("APB write of offset %h answered pslverr %0d (command %0d)", c.a[11:0], error, pc));
+    end
+    if (purge) begin
+      resident.delete();
+      epoch++;
+      purge_pending = 0;
+    end
+  endtask
+
+  function automatic void arm_events(logic [63:0] address);
+    for (int i = 0; i < EVENTS; i++) begin
+      event_cycle[i] = -1;
+    end
+    event_address = address;
+    l2_request_cycles.delete();
+    events_armed = 1;
+  endfunction
+
+  function automatic void record_offset(int later, int earlier);
+    int offset;
+    if (event_cycle[later] < 0 || event_cycle[earlier] < 0) begin
+      fail($sformatf("timing event %0d or %0d never happened (command %0d)", later, earlier, pc));
+      return;
+    end
+    offset = int'(event_cycle[later] - event_cycle[earlier]);
+    offsets_seen[offset] = 1;
+    $display("event %0d at %0d, %0d cycles after event %0d", later, event_cycle[later], offset, earlier);
+  endfunction
+
+  // a directed sweep must have placed its trigger in every cycle of the window
+  function automatic void check_covered(int low, int high);
+    for (int offset = low; offset <= high; offset++) begin
+      if (!offsets_seen.exists(offset)) begin
+        fail($sformatf("sweep never placed its trigger %0d cycles after its reference (command %0d)", offset, pc));
+      end
+    end
+    offsets_seen.delete();
+  endfunction
+
+  function automatic void check_closed_l2(int limit);
+    int count = 0;
+    if (event_cycle[EVENT_CLOSE] < 0 || event_cycle[EVENT_REOPEN] < 0) begin
+      fail($sformatf("no purge closed and reopened the ports (command %0d)", pc));
+      return;
+    end
+    foreach (l2_request_cycles[i]) begin
+      if (l2_request_cycles[i] >= event_cycle[EVENT_CLOSE] && l2_request_cycles[i] < event_cycle[EVENT_REOPEN]) begin
+        count++;
+      end
+    end
+    if (count > limit) begin
+      fail($sformatf("%0d L2 requests while the ports were closed by a purge, at most %0d allowed (command %0d)",
+                     count, limit, pc));
+    end
+  endfunction
 
   task automatic pulse_reset(input bit core, input bit apb, input logic [63:0] timing);
     fork
@@ -603,19 +733,30 @@ module pickaxe_tb;
         OP_WAIT: repeat (int'(command.b)) @(posedge clk);
 
         OP_APB_WRITE: begin
-          if (command.a[11:0] == 12'h004 && command.b[0]) begin
-            purge_pending = 1;
-            resident.delete();
-            epoch++;
-          end
-          apb_access(1, command.a[11:0], command.b[31:0], read_data, error);
-          if (!command.flags[APB_ANY_SLVERR] && error != command.flags[APB_SLVERR]) begin
-            fail($sformatf("APB write of offset %h answered pslverr %0d (command %0d)", command.a[11:0], error, pc));
-          end
-          if (command.a[11:0] == 12'h004 && command.b[0]) begin
-            resident.delete();
-            epoch++;
-            purge_pending = 0;
+          if (command.flags[APB_BACKGROUND]) begin
+            automatic command_t background = command;
+            while (apb_busy) begin
+              @(posedge pclk);
+            end
+            apb_busy = 1;
+
+            // Start on a pclk edge at which the idle grants, which alternate every cycle, give itlb_req_ready
+            // the level the command names. A pclk period is an odd number of clk cycles, so that edge comes
+            // within two periods, and clk cycles counted from it place the write against both ports' grants.
+            @(posedge pclk);
+            if (command.flags[APB_PHASE]) begin
+              while (itlb_req_ready !== command.count[0]) begin
+                @(posedge pclk);
+              end
+            end
+            fork
+              begin
+                repeat (int'(background.limit)) @(posedge pclk);
+                apb_write_command(background, 1);
+              end
+            join_none
+          end else begin
+            apb_write_command(command);
           end
         end
 
@@ -775,6 +916,21 @@ module pickaxe_tb;
         OP_L2_HOLD: hold_latency[command.a] = int'(command.b);
 
         OP_TIMEOUT: watchdog_limit = command.b;
+
+        OP_EVENTS: begin
+          if (command.flags[EVENTS_ARM]) begin
+            arm_events(command.a);
+          end
+          if (command.flags[EVENTS_OFFSET]) begin
+            record_offset(int'(command.count), int'(command.limit));
+          end
+          if (command.flags[EVENTS_COVERED]) begin
+            check_covered(int'(command.count) - 128, int'(command.limit) - 128);
+          end
+          if (command.flags[EVENTS_CLOSED_L2]) begin
+            check_closed_l2(int'(command.count));
+          end
+        end
 
         default: fail($sformatf("unknown opcode %0d at command %0d", command.opcode, pc));
       endcase

@@ -51,7 +51,8 @@ package pickaxe_tb_pkg;
     OP_TIMEOUT     = 8'd23,
     OP_L2_MARK     = 8'd24,
     OP_L2_CHECK    = 8'd25,
-    OP_ERRORS      = 8'd26
+    OP_ERRORS      = 8'd26,
+    OP_EVENTS      = 8'd27
   } opcode_t;
 
   // request flags
@@ -65,12 +66,31 @@ package pickaxe_tb_pkg;
   localparam int REQUEST_USE_ID = 7;
   localparam int REQUEST_LATENCY6 = 8;
   localparam int REQUEST_MISS = 9;
+  localparam int REQUEST_L2_FINAL = 10;
 
   // apb flags
   localparam int APB_SLVERR = 0;
   localparam int APB_RANGE = 1;
   localparam int APB_CAPTURE = 2;
   localparam int APB_ANY_SLVERR = 3;
+  localparam int APB_BACKGROUND = 4;
+  localparam int APB_PHASE = 5;
+
+  // event command flags
+  localparam int EVENTS_ARM = 0;
+  localparam int EVENTS_OFFSET = 1;
+  localparam int EVENTS_COVERED = 2;
+  localparam int EVENTS_CLOSED_L2 = 3;
+
+  // timing events, each the first of its kind after the events are armed
+  localparam int EVENT_ACCEPT_I = 0;
+  localparam int EVENT_ACCEPT_D = 1;
+  localparam int EVENT_HINT = 2;
+  localparam int EVENT_INSTALL = 3;
+  localparam int EVENT_CLOSE = 4;
+  localparam int EVENT_REOPEN = 5;
+  localparam int EVENT_RESPONSE = 6;
+  localparam int EVENTS = 7;
 
   localparam logic [1:0] STATUS_DONE = 2'd0;
   localparam logic [1:0] STATUS_FAULT = 2'd1;
@@ -161,6 +181,13 @@ package pickaxe_tb_pkg;
   int spurious_id = -1;
   logic [63:0] watch_address = '1;
   bit watch_seen = 0;
+
+  // directed timing
+  bit events_armed = 0;
+  longint event_cycle[EVENTS];
+  logic [63:0] event_address = '1;
+  longint l2_request_cycles[$];
+  bit offsets_seen[int];
 
   // figures
   int hit_latency_max = 0;
