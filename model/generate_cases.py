@@ -1102,7 +1102,7 @@ def case_collisions():
 
     # a miss while every walk slot is busy
     case.l2_config(60, 70)
-    busy = fresh(4)
+    busy = fresh(case.model.walk_slots)
     table = m.WalkTable(case.model.walk_slots)
     for number, va in enumerate(busy):
         case.request(number % 2, va, asid, wait=False, sequential=False, flags=first_answer(table, number % 2, va))

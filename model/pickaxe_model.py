@@ -295,7 +295,7 @@ class WalkEntry:
 
 
 class WalkTable:
-    def __init__(self, slots=4):
+    def __init__(self, slots=6):
         self.slots = [None] * slots
         self.closed = False
 
@@ -332,7 +332,7 @@ class WalkTable:
 
 class PickaxeModel:
 
-    def __init__(self, walk_slots=4):
+    def __init__(self, walk_slots=6):
         self.walk_slots = walk_slots
         self.memory = {}
         self.l2_faults = []

@@ -82,7 +82,7 @@ class EncodingTest(unittest.TestCase):
 
     def test_reset_values(self):
         pickaxe = model.PickaxeModel()
-        self.assertEqual(pickaxe.apb_read(model.REG_ID), (0x504B0104, False))
+        self.assertEqual(pickaxe.apb_read(model.REG_ID), (0x504B0106, False))
         self.assertEqual(pickaxe.apb_read(model.REG_CHECK_ENABLE), (0x7FF, False))
         self.assertEqual(pickaxe.apb_read(model.REG_SENSOR_CONTROL), (1, False))
         self.assertEqual(pickaxe.apb_read(0x00C), (0, True))

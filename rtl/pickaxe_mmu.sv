@@ -1,7 +1,7 @@
 module pickaxe_mmu
   import pickaxe_pkg::*;
 #(
-  parameter int WALK_SLOTS = 4
+  parameter int WALK_SLOTS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -4,7 +4,7 @@ module pickaxe_l2_responder
   import pickaxe_tb_pkg::*;
 #(
   parameter int IDS = 8,
-  parameter int WALK_SLOTS = 4
+  parameter int WALK_SLOTS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
