@@ -1532,6 +1532,137 @@ def case_review():
         case.model.translate(page, asid)
     case.covered(0, 7)
 
+    # walks held in the upper walk slots
+    case.l2_config(2, 2)
+    blocker_asids = [0x710 + number for number in range(case.model.walk_slots - 1)]
+    blocker_pages = []
+    for blocker_asid in blocker_asids:
+        tables.invalid_root(blocker_asid)
+        blocker_pages.append(va_of(case.rng.getrandbits(27), case.rng.getrandbits(18)))
+
+    def directory_of(walk_asid):
+        return (case.model.core_base & ~0x7FFF) + 8 * walk_asid
+
+    # Walks to an absent directory entry fill the slots below the one under test. Each ends with fault after its
+    # one fetch, so the fetches counted for the walk under test are its own.
+    def hold_slots(count, hold):
+        for number in range(count):
+            case.command(OP_L2_HOLD, a=directory_of(blocker_asids[number]), b=hold)
+            case.request(number % 2, blocker_pages[number] | offsets[number % 4], blocker_asids[number], wait=False,
+                         sequential=False, translate=False, expect=m.Translation(m.STATUS_FAULT), flags=NO_RETRY)
+        if count:
+            case.wait(30)
+
+    def settle_without_fill(va):
+        outcome = case.model.lookup(va, asid)
+        result = case.model.walk_once(va, asid, False, [])
+        case.model.install(va, asid, result.frame, result.attr, outcome)
+
+    # one mismatch in walk slots 1, 3 and 5 with the slot below idle, then a walk through level 3 that fills nothing
+    for slot, injection, error_class in ((1, m.INJECT_RESIDUE, m.ERROR_RESIDUE),
+                                          (5, m.INJECT_LOCKSTEP, m.ERROR_LOCKSTEP),
+                                          (3, m.INJECT_RESIDUE, m.ERROR_RESIDUE)):
+        case.clear_errors()
+        page, following, third = fresh(3, region=case.rng.getrandbits(27))
+        hold_slots(slot, 60)
+        case.command(OP_L2_HOLD, a=directory, b=500)
+        case.command(OP_WAIT_L2, flags=1, a=directory)
+        case.request(slot % 2, page | offsets[slot % 4], asid, wait=False, sequential=False, translate=False,
+                     expect=case.model.expected(page, asid), flags=NO_RETRY, l2=(7, 7))
+        case.command(OP_WAIT_L2, a=directory)
+        case.wait(80)
+        case.arm(injection)
+        case.model.armed = 0
+        case.model.report([error_class], slot, 0, page)
+        case.sync()
+        case.check_errors()
+        settle_without_fill(page)
+        case.request(1 - slot % 2, following | offsets[(slot + 1) % 4], asid)
+        case.request(slot % 2, third, asid)
+
+    # a walk-cache hit in each walk slot fetches levels 2 and 1 only
+    region = case.rng.getrandbits(27)
+    cached = fresh(case.model.walk_slots + 1, region=region)
+    case.request(PORT_D, cached[0], asid)
+    for slot in range(case.model.walk_slots):
+        hold_slots(slot, 200)
+        case.request(slot % 2, cached[slot + 1] | offsets[slot % 4], asid, flags=NO_RETRY)
+
+    # Six walks to one set in all six walk slots, each install taking its own way. The leaf fetches are held so
+    # that the walks end in the order of their slots, or in the reverse order, so every entry meets another
+    # entry's install into its set before its own.
+    def crowd(set_index, ready, order):
+        case.clear_errors()
+        for number in range(ready):
+            case.request(number % 2, in_set(set_index), asid)
+        case.arm(m.INJECT_TLB_DOUBLE)
+        case.request(PORT_D, in_set(set_index), asid)
+        case.clear_errors()
+        pages = [in_set(set_index) for _ in range(case.model.walk_slots)]
+        outcomes = []
+        case.command(OP_L2_MARK)
+        for number, va in enumerate(pages):
+            case.command(OP_L2_HOLD, a=leaf(va), b=60 + 40 * order.index(number))
+            case.request(number % 2, va | offsets[number % 4], asid, wait=False, sequential=False, translate=False,
+                         expect=case.model.expected(va, asid), flags=NO_RETRY)
+            outcomes.append(case.model.lookup(va, asid))
+        case.sync()
+        case.command(OP_L2_CHECK, count=6 * len(pages), limit=6 * len(pages))
+        for position, number in enumerate(order):
+            result = case.model.walk(pages[number], asid)
+            way = case.model.install(pages[number], asid, result.frame, result.attr, outcomes[number])
+            for later in order[position + 1:]:
+                outcomes[later]["valid"].append(way)
+                if way in outcomes[later]["bad"]:
+                    outcomes[later]["bad"].remove(way)
+        case.apb_read(m.REG_UNCORRECTABLE_COUNT, value=case.model.walk_slots)
+        case.apb_read(m.REG_ERROR_LOG)
+        case.command(OP_APB_READ, flags=APB_CAPTURE, a=m.REG_ERROR_ADDRESS, alternate=0)
+        case.command(OP_CAPTURE_IN, a=m.bits(pages[0], 43, 12), b=m.bits(pages[1], 43, 12))
+        for number, va in enumerate(pages):
+            case.request(number % 2, va, asid, l2=(0, 0))
+
+    crowd(free_set(), 0, list(range(case.model.walk_slots)))
+    crowd(free_set(), 2, list(reversed(range(case.model.walk_slots))))
+
+    # An entry keeps its marks while walks to other sets install into the same way number. Ways 0 and 2 of its
+    # set are uncorrectable around a valid way 1, so its victim is way 0 and a later lookup reports way 2.
+    def kept_marks(slot):
+        set_index = free_set()
+        marked = [in_set(set_index) for _ in range(3)]
+        case.arm(m.INJECT_TLB_DOUBLE)
+        case.request(PORT_I, marked[0], asid)
+        case.apb_write(m.REG_CHECK_ENABLE, m.CHECK_ALL & ~(1 << m.CHECK_TLB_ECC))
+        case.request(PORT_D, marked[1], asid)
+        case.arm(m.INJECT_TLB_DOUBLE)
+        case.request(PORT_I, marked[2], asid)
+        case.apb_write(m.REG_CHECK_ENABLE, m.CHECK_ALL)
+        case.clear_errors()
+        waiting = in_set(set_index)
+        walks = [in_set(free_set()) for _ in range(case.model.walk_slots - 1)]
+        walks.insert(slot, waiting)
+        outcomes = []
+        case.command(OP_L2_MARK)
+        for number, va in enumerate(walks):
+            if number in (slot, slot + 1):
+                case.wait(20)
+            case.command(OP_L2_HOLD, a=leaf(va), b=400 if va == waiting else 60 + 30 * number)
+            case.request(number % 2, va | offsets[number % 4], asid, wait=False, sequential=False, translate=False,
+                         expect=case.model.expected(va, asid), flags=NO_RETRY)
+            outcomes.append(case.model.lookup(va, asid))
+        case.sync()
+        case.command(OP_L2_CHECK, count=6 * len(walks), limit=6 * len(walks))
+        for va, outcome in zip(walks, outcomes):
+            result = case.model.walk(va, asid)
+            case.model.install(va, asid, result.frame, result.attr, outcome)
+        case.clear_errors()
+        case.request(PORT_D, marked[1], asid)
+        case.check_errors()
+        case.request(PORT_I, waiting, asid, l2=(0, 0))
+
+    for slot in (4, 5):
+        kept_marks(slot)
+
     # a walk between the two writes of the directory base uses the old base
     pages = []
     for _ in range(4):
