@@ -2,14 +2,14 @@ SHELL := /bin/bash
 CONFIG := signoff/pickaxe_mmu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench function model model-test cases early check-floorplan ci
+.PHONY: bench function model model-test cases early check-floorplan ci reset-states
 
 # function group on the RTL
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # reference model and bench inputs
 model-test:
@@ -30,6 +30,10 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(PLACED_ODB)
 
-ci: model-test function ci-flow
+ci: model-test reset-states function ci-flow
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
 	python3 scripts/check_floorplan.py $(GLOBAL_PLACED_ODB)
+
+# four-state reset check in Icarus
+reset-states:
+	bash scripts/check_reset_states.sh

@@ -88,7 +88,10 @@ any time, because each goes through its own synchronizer. Each must stay low
 for at least three cycles of its clock, and the clock must run during the
 reset, since every flop resets synchronously. The L1 TLBs, the hint source
 and the L2 controller must share ``rst_n``, because a core reset abandons
-their requests without a response. The APB master shares ``presetn``.
+their requests without a response. The APB master shares ``presetn``. At power-on ``rst_n`` must stay low until
+``presetn`` has been low for three rising edges of ``pclk``, so that the APB
+side's handshake flops are reset before the core asks them for its
+configuration.
 
 When both resets are low together, both configuration copies end at their
 reset values (directory base 0, every checker enabled), so software must

@@ -1334,6 +1334,10 @@ held low for at least three cycles of its clock with the clock running.
        refilled from the core before ``apb_pready`` rises.
    * - both
      - At power-on both copies are invalid and both end at the reset values.
+       ``rst_n`` must then stay low until ``presetn`` has been low for three
+       rising edges of ``pclk``, because the core's reload reads the APB
+       side's acknowledge, which holds no known value before the APB flops
+       are reset.
 
 For the first three ``clk`` edges after ``rst_n`` falls, ``rsp_valid``,
 ``hint_rsp_valid`` and ``l2_req_valid`` can still show work that was in

@@ -194,7 +194,7 @@ module pickaxe_walker
   logic [44:0] step_vpn;
   logic [1:0]  step_asid_par;
   logic [11:0] step_asid;
-  logic [4:2]  step_index_par;
+  logic [4:0]  step_index_par;
 
   logic                 outgoing_valid;
   logic [SLOT_BITS-1:0] outgoing_slot;
@@ -453,7 +453,7 @@ module pickaxe_walker
   assign step_vpn = slot_vpn[summed_slot];
   assign step_asid = slot_asid[summed_slot];
   assign step_asid_par = slot_asid_par[summed_slot];
-  assign step_index_par = slot_index_par[summed_slot][4:2];
+  assign step_index_par = slot_index_par[summed_slot];
   assign step_page = step_vpn[31:0];
 
   // outcome after the checks
