@@ -2,9 +2,8 @@ include = "signoff/pickaxe_mmu.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/pickaxe_mmu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pickaxe_mmu/base/6_final.odb"
-gds = "build/flow/results/asap7/pickaxe_mmu/base/6_final.gds"
+synth = "build/pickaxe_mmu/results/asap7/pickaxe_mmu/slots6/1_2_yosys.v"
+odb = "build/pickaxe_mmu/results/asap7/pickaxe_mmu/slots6/3_place.odb"
 
 # modes
 [[mode]]

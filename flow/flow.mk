@@ -1,0 +1,73 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+# the top's own default, unless a trial size is given on the command line
+WALK_SLOTS ?= $(shell sed -n 's/^ *parameter int WALK_SLOTS = \([0-9]*\).*/\1/p' rtl/pickaxe_mmu.sv)
+FLOW_VARIANT ?= slots$(WALK_SLOTS)
+FLOW_THREADS ?= 8
+
+FLOW_WORK = build/pickaxe_mmu
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pickaxe_mmu/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/pickaxe_mmu/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/pickaxe_mmu/$(FLOW_VARIANT)
+FLOW_KEYS = $(FLOW_WORK)/keys/$(FLOW_VARIANT)
+
+FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
+GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+
+# The platform's list bars the scan flops and clock gates, and its make file overwrites a design's
+# own list, so this one goes on the command line. DFFHQx4 is barred because it has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN* DHL* DLL*
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	WALK_SLOTS=$(WALK_SLOTS) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_KEY = python3 flow/stage_key.py
+
+# read by the flow's Liberty loading, which its list of stage settings leaves out
+FLOW_CORNER_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+
+.PHONY: synth floorplan place ci-flow FORCE
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOORPLAN_ODB)
+place: $(PLACED_ODB)
+
+# stage keys
+$(FLOW_KEYS)/synth.key: FORCE
+	@$(FLOW_KEY) synth $@ -- $(FLOW_ORFS) -s
+
+$(FLOW_KEYS)/floorplan.key: FORCE
+	@$(FLOW_KEY) floorplan $@ flow/scan_flops.tcl $(FLOW_CORNER_SETTINGS) FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_CELL_GROWTH -- $(FLOW_ORFS) -s
+
+$(FLOW_KEYS)/place.key: FORCE
+	@$(FLOW_KEY) place $@ $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
+
+# synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_KEYS)/synth.key
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	grep -A3 "Chip area\|cells$$" $(FLOW_REPORTS)/synth_stat.txt | tail -4
+
+# floorplan, macros, taps and power grid
+$(FLOORPLAN_ODB): $(FLOW_RESULTS)/1_synth.odb $(FLOW_KEYS)/floorplan.key
+	$(FLOW_ORFS) do-floorplan
+
+# global placement
+$(GLOBAL_PLACED_ODB): $(FLOORPLAN_ODB) $(FLOW_KEYS)/place.key
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# repair and detailed placement
+$(PLACED_ODB): $(GLOBAL_PLACED_ODB) $(FLOW_KEYS)/place.key
+	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# continuous integration: global placement held to both modes' constraints, its macros and supplies
+ci-flow: $(GLOBAL_PLACED_ODB)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func CHECK_MODE=func
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift CHECK_MODE=shift
+
+FORCE:
