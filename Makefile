@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pickaxe_mmu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench function model model-test cases early check-floorplan ci reset-states
+.PHONY: bench function model model-test cases early check-floorplan ci reset-states picture
 
 # function group on the RTL
 bench:
@@ -37,3 +37,12 @@ ci: model-test reset-states function ci-flow
 # four-state reset check in Icarus
 reset-states:
 	bash scripts/check_reset_states.sh
+
+# layout picture of the placed design for runs/
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+picture: place
+	ODB=$(PLACED_ODB) DEF=build/placed.def openroad -no_init -exit scripts/write_def.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/placed.def runs/placement.png \
+		$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_128x64.lef views/td_sensor.lef

@@ -24,5 +24,5 @@ for layer in view.each_layer():
     name = layer.source_name or layer.name or ""
     layer.visible = not name.upper().startswith(("M8", "M9", "V7", "V8"))
 view.zoom_fit()
-view.save_image(picture, 900, 580)
+view.save_image(picture, 640, 400)
 print(f"wrote {picture} from {os.path.basename(definition)}")

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at the SS corner
+(0.63 V, 100 C) with 5 % OCV and 30 ps setup uncertainty, ideal clocks,
+placement parasitics. Area is the core area. Hold, overflow and DRC are not
+measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WALK_SLOTS
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis, 2 to 6 slots
+     - synthesis
+     - 2 to 6
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - cell area 15,954 to 17,333
+     - synthesis_walk_slots.rst
+   * - placement, repair without margin
+     - detailed placement
+     - 6
+     - -2.1
+     - -3.8
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - placement.rst
+   * - placement, repair with 20 ps margin
+     - detailed placement
+     - 6
+     - 0 (worst slack +15.2)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 33,894
+     - placement.rst
