@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pickaxe_mmu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench function model model-test cases early check-floorplan ci reset-states picture
+.PHONY: bench function model model-test cases early check-floorplan ci reset-states picture scan-flush check-routed
 
 # function group on the RTL
 bench:
@@ -46,3 +46,14 @@ picture: place
 		$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 		$(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
 		$(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_128x64.lef views/td_sensor.lef
+
+# scan flush on the stitched database
+scan-flush: cts
+	python3 scripts/scan_flush.py $(CTS_ODB)
+
+# own checks of the routed block, the sensor drop from the sign-off run's report
+check-routed: route
+	status=0; \
+	python3 scripts/check_routed.py $(ROUTED_ODB) || status=1; \
+	python3 scripts/check_sensor_drop.py build/signoff/pickaxe_mmu || status=1; \
+	exit $$status

@@ -62,9 +62,21 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
+# scan chains and clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_setup.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_repair.tcl
+# The flow unsets SDC_FILE before the tree stage, and the repair after the tree reads the
+# constraints again to take the port budgets from the built tree.
+export FLOW_CONSTRAINTS = $(PROJECT_DIR)/constraints/func.sdc
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The kit ships no layout for the arrays, and the sensor is a black box.
+export GDS_ALLOW_EMPTY = fakeram.*|td_sensor
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report_rc.tcl

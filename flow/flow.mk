@@ -14,6 +14,10 @@ FLOW_KEYS = $(FLOW_WORK)/keys/$(FLOW_VARIANT)
 FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
 GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
+GLOBAL_ROUTED_ODB = $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
 # The platform's list bars the scan flops and clock gates, and its make file overwrites a design's
 # own list, so this one goes on the command line. DFFHQx4 is barred because it has no scan twin.
@@ -32,11 +36,19 @@ FLOW_KEY = python3 flow/stage_key.py
 # read by the flow's Liberty loading, which its list of stage settings leaves out
 FLOW_CORNER_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 
-.PHONY: synth floorplan place ci-flow FORCE
+# Clock nets are kept on M5 to M7, the layer that the tree was estimated on and above, and the
+# repair in global routing keeps the margins of the repair after the tree. These are given to the
+# routing stages alone, because the floorplan reads the platform's routing layers and margins too.
+FLOW_ROUTE_SETTINGS = MIN_CLK_ROUTING_LAYER=M5 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=15
+
+.PHONY: synth floorplan place cts route gds ci-flow FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_ODB)
+cts: $(CTS_ODB)
+route: $(ROUTED_ODB)
+gds: $(FINAL_GDS)
 
 # stage keys
 $(FLOW_KEYS)/synth.key: FORCE
@@ -47,6 +59,18 @@ $(FLOW_KEYS)/floorplan.key: FORCE
 
 $(FLOW_KEYS)/place.key: FORCE
 	@$(FLOW_KEY) place $@ $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
+
+$(FLOW_KEYS)/cts.key: FORCE
+	@$(FLOW_KEY) cts $@ flow/scan_chains.tcl FLOW_CONSTRAINTS $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
+
+$(FLOW_KEYS)/grt.key: FORCE
+	@$(FLOW_KEY) grt $@ MIN_CLK_ROUTING_LAYER $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) -s
+
+$(FLOW_KEYS)/route.key: FORCE
+	@$(FLOW_KEY) route $@ MIN_CLK_ROUTING_LAYER -- $(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) -s
+
+$(FLOW_KEYS)/final.key: FORCE
+	@$(FLOW_KEY) final $@ $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
 
 # synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_KEYS)/synth.key
@@ -64,6 +88,21 @@ $(GLOBAL_PLACED_ODB): $(FLOORPLAN_ODB) $(FLOW_KEYS)/place.key
 # repair and detailed placement
 $(PLACED_ODB): $(GLOBAL_PLACED_ODB) $(FLOW_KEYS)/place.key
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# scan stitching, clock tree and repair on the built tree
+$(CTS_ODB): $(PLACED_ODB) $(FLOW_KEYS)/cts.key
+	$(FLOW_ORFS) do-cts
+
+# global route with repair, then detailed route and fill cells
+$(GLOBAL_ROUTED_ODB): $(CTS_ODB) $(FLOW_KEYS)/grt.key
+	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) do-5_1_grt
+
+$(ROUTED_ODB): $(GLOBAL_ROUTED_ODB) $(FLOW_KEYS)/route.key
+	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# density fill, final report and GDS
+$(FINAL_GDS): $(ROUTED_ODB) $(FLOW_KEYS)/final.key
+	$(FLOW_ORFS) do-finish do-gds
 
 # continuous integration: global placement held to both modes' constraints, its macros and supplies
 ci-flow: $(GLOBAL_PLACED_ODB)

@@ -4,7 +4,8 @@ Runs
 Each row is one run that decided something. Timing is at the SS corner
 (0.63 V, 100 C) with 5 % OCV and 30 ps setup uncertainty, ideal clocks,
 placement parasitics. Area is the core area. Hold, overflow and DRC are not
-measured before routing.
+measured before routing. From the clock tree on, clocks are propagated, and
+global route's row uses the global-routing parasitics of the flow's own report.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +50,23 @@ measured before routing.
      - not run
      - 33,894
      - placement.rst
+   * - scan chains, clock tree and repair
+     - clock tree
+     - 6
+     - 0 (worst slack +7.9)
+     - 0
+     - +20.1 at SS, +13.2 at FF
+     - not run
+     - not run
+     - 33,894
+     - route_first_pass.rst
+   * - global route and repair
+     - global route
+     - 6
+     - 0 (worst slack +10.0)
+     - 0
+     - +14.5, worst of SS and FF
+     - 0
+     - not run
+     - 33,894
+     - route_first_pass.rst
