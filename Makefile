@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pickaxe_mmu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench function model model-test cases early check-floorplan ci reset-states picture scan-flush check-routed
+.PHONY: bench function model model-test cases early check-floorplan ci reset-states picture scan-flush check-routed check-walkers
 
 # function group on the RTL
 bench:
@@ -57,3 +57,7 @@ check-routed: route
 	python3 scripts/check_routed.py $(ROUTED_ODB) || status=1; \
 	python3 scripts/check_sensor_drop.py build/signoff/pickaxe_mmu || status=1; \
 	exit $$status
+
+# two complete walkers on the routed block
+check-walkers: route
+	openroad -python -exit scripts/check_walkers.py $(ROUTED_ODB)

@@ -143,7 +143,9 @@ A second review of the plan worked through hazards that cross the units.
      - ``scripts/check_walkers.py`` on the final netlist. On the floorplan
        database of a trial run at ``WALK_SLOTS`` 4 it passed with 6,569 and
        6,722 cells and 1,019 flops in each walker, and it failed on a copy
-       with three of walker B's flops removed.
+       with three of walker B's flops removed. On the globally routed
+       database at six slots, after repair, it passed with 8,214 and 8,348
+       cells and 1,292 flops in each walker (``make check-walkers``).
      - open for the final netlist
    * - 2
      - A lookup already in the pipeline when a purge is accepted misses and
