@@ -164,12 +164,26 @@ hold misses that the flow's report doesn't show, so its figures are not used.
      - 5:59
      - 11:05
 
-Detailed routing started right after global routing and
-was stopped unfinished, 40 % into its first iteration after about seven
-minutes, so there is no DRC count, no ``5_route.odb`` and no GDS from this
-pass. Its last line was::
+Detailed routing started right after global routing and was stopped
+unfinished, 40 % into its first iteration after about seven minutes. It was
+then run again from the same global route with 6 threads (``make route
+FLOW_THREADS=6``). Its first iteration took 23 minutes and 20 GB and ended
+with 42,576 violations, most of them shorts on M3 and pin-access rechecks on
+M2, while M7 carried only 4,157 um of the 420,845 um of wire::
 
-   Completing 40% with 8050 violations.
+   [INFO DRT-0199]   Number of violations = 42576.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing       44    372      0   2400      0    189      0   1086      0   1331      0    495
+   Recheck              7   8620      0   4443      0    633      0    121      0     40      0      1
+   Short                0   1398     44  12308     11    225     33    149      8    186     56    158
+   eolKeepOut           0   4521      0    586      0    345      0    139      0    265      0     55
+
+The session ended during its optimization iterations, so there is no DRC
+count, no ``5_route.odb`` and no GDS from this pass. The counts point at the
+lower layers: global routing's layer adjustments leave M2 and M3 crowded
+and the upper layers idle, so the next run lowers the usable capacity of M2
+and M3 and raises that of M5 to M7 before routing again, judged first at
+global route by the layers' usage.
 
 Not checked
 -----------

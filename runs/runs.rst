@@ -70,3 +70,13 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - not run
      - 33,894
      - route_first_pass.rst
+   * - detailed route, first iteration
+     - detailed route, unfinished
+     - 6
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 42,576 after the first iteration
+     - 33,894
+     - route_first_pass.rst
