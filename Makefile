@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pickaxe_mmu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench function model model-test cases early check-floorplan ci reset-states picture scan-flush check-routed check-walkers
+.PHONY: bench function model model-test cases early check-floorplan ci reset-states picture scan-flush check-routed check-walkers power-sources signoff
 
 # function group on the RTL
 bench:
@@ -61,3 +61,23 @@ check-routed: route
 # two complete walkers on the routed block
 check-walkers: route
 	openroad -python -exit scripts/check_walkers.py $(ROUTED_ODB)
+
+# Bump feed points for sign-off, from the final database. Sign-off compares the committed copy
+# with the one built here, and power-sources renews the committed copy.
+build/power_sources.toml: $(FINAL_GDS)
+	openroad -python -exit scripts/power_sources.py $(FINAL_ODB) $@
+
+power-sources: build/power_sources.toml
+	cp build/power_sources.toml signoff/power_sources.toml
+
+# Every result from the checkout to GDS, the whole sign-off run and the project's own checks.
+# All of them run whatever the others give, and the target fails if any of them failed.
+signoff: gds build/power_sources.toml
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/pickaxe_mmu || status=1; \
+	python3 scripts/check_routed.py $(FINAL_ODB) || status=1; \
+	python3 scripts/check_sensor_drop.py build/signoff/pickaxe_mmu || status=1; \
+	openroad -python -exit scripts/check_walkers.py $(FINAL_ODB) || status=1; \
+	python3 scripts/scan_flush.py $(FINAL_ODB) --work build/scan_flush_final || status=1; \
+	bash scripts/check_reset_states.sh || status=1; \
+	exit $$status

@@ -52,8 +52,13 @@ proc port_budget {clock budget patterns} {
 port_budget clk 445 {itlb_* dtlb_*}
 port_budget clk 500 {hint_*}
 port_budget clk 610 {l2_*}
-port_budget clk 5000 {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
-port_budget clk 5000 {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+
+# In this mode each scan_out follows the last flop of its chain and nothing samples it, and the
+# scan inputs reach only scan inputs that scan_en shuts off. They get half a period so that the
+# flow, which leaves scan_en free for hold repair of the shift paths, can meet their setup too.
+# The tester's timing of these ports is the shift mode's.
+port_budget clk 555 {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+port_budget clk 555 {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
 
 # pclk: APB and power-management ports
 port_budget pclk 5000 {apb_* pm_*}

@@ -74,11 +74,6 @@ source $::env(FLOW_CONSTRAINTS)
 # repair. It is left free here so that those paths are repaired as well.
 unset_case_analysis [get_ports scan_en]
 
-# The functional constraints give the scan ports the shift budget of 5 ns against the 1.111 ns
-# clk, which no path meets. Their setup is left to the shift mode here, and their hold repaired.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
-
 # With its case analysis gone, scan_en is a net of 6,638 pins that no stage has buffered yet.
 # Global routing's repair would buffer it with an incremental route after every buffer, which
 # took over ten minutes without an end in the first trial, so it is buffered here.

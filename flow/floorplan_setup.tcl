@@ -15,8 +15,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps, port buffers and repair add to the synthesized cells before placement is judged,
-# so the outline is sized for the grown area.
+# Taps, repair, the clock tree and hold buffers add to the synthesized cells, so the outline
+# is sized for the area of the finished block.
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set aspect $::env(FLOORPLAN_ASPECT)
 set core_area [expr {($macro_area + $cell_area * $::env(FLOORPLAN_CELL_GROWTH)) / $utilization}]

@@ -17,6 +17,7 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
 GLOBAL_ROUTED_ODB = $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
 # The platform's list bars the scan flops and clock gates, and its make file overwrites a design's

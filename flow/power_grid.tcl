@@ -35,13 +35,17 @@ set strap_offset [expr {$first_pair - 1.3}]
 # and its M8 to M9 via rule, which only sign-off sees.
 set cut_pitch 0.114
 
+# The via stacks from the rails to the M9 straps are two cuts wide. A stack as wide as its
+# strap took 44 % of the M3, M5 and M7 tracks, and detailed routing failed on M3 shorts.
+set stack_columns 2
+
 # rails and their via stacks to M9
 define_pdn_grid -name rails -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid rails -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid rails -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid rails -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS}
 add_pdn_connect -grid rails -layers {M1 M2}
-add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch $cut_pitch -max_columns $stack_columns
 
 # Each M8 strap is centred on a rail of its own net and is narrow enough to pass between the
 # other net's via stacks, so it runs unbroken under the M9 straps of both nets.
@@ -52,7 +56,7 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $cut_pitch
 
 # arrays, from their M4 pins to the M9 straps
 define_pdn_grid -name arrays -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_128x64} -halo {0 0 0 0}
-add_pdn_connect -grid arrays -layers {M4 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid arrays -layers {M4 M9} -cut_pitch $cut_pitch -max_columns $stack_columns
 
 # The sensor has its own grid, which keeps the main straps 1 um clear of it. Its VSS strap is
 # centred on a main VSS strap row, which sensor_supply.tcl joins to it afterwards. Its VDD_SNS

@@ -69,12 +69,17 @@ def finish(name):
     sys.exit(0 if all(results) else 1)
 
 
-def check_outline(block):
+def check_outline(block, finished=False):
     die, core = block.getDieArea(), block.getCoreArea()
     used = sum(microns(i.getMaster().getWidth()) * microns(i.getMaster().getHeight()) for i in block.getInsts()
                if i.getMaster().getType() not in ("CORE_SPACER", "CORE_ANTENNACELL"))
     utilization = 100.0 * used / area(core)
-    report("utilization", abs(utilization - UTILIZATION_PCT) <= 1.0, f"{utilization:.1f}% of the core (target {UTILIZATION_PCT:.0f} +- 1)")
+    # The outline leaves room for the clock tree and hold buffers, so before them the block may
+    # only lie under the target.
+    if finished:
+        report("utilization", abs(utilization - UTILIZATION_PCT) <= 1.0, f"{utilization:.1f}% of the core (target {UTILIZATION_PCT:.0f} +- 1)")
+    else:
+        report("utilization", utilization <= UTILIZATION_PCT + 1.0, f"{utilization:.1f}% of the core before the clock tree (the finished block {UTILIZATION_PCT:.0f} +- 1)")
     aspect = (die.xMax() - die.xMin()) / (die.yMax() - die.yMin())
     report("aspect", abs(aspect - ASPECT) <= 0.01 * ASPECT, f"{microns(die.xMax() - die.xMin()):.2f} x {microns(die.yMax() - die.yMin()):.2f} um, {aspect:.3f} to 1")
 

@@ -58,7 +58,7 @@ if not os.path.isfile(sys.argv[1]):
 block = floorplan.load(sys.argv[1])
 
 # outline
-floorplan.check_outline(block)
+floorplan.check_outline(block, finished=True)
 
 # threshold voltage mix
 # Fill, decap and tap cells carry no logic, so they are left out of the count.

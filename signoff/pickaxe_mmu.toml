@@ -1,9 +1,15 @@
-include = "signoff/pickaxe_mmu.limits.toml"
+include = ["signoff/pickaxe_mmu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/pickaxe_mmu/results/asap7/pickaxe_mmu/slots6/1_2_yosys.v"
-odb = "build/pickaxe_mmu/results/asap7/pickaxe_mmu/slots6/3_place.odb"
+odb = "build/pickaxe_mmu/results/asap7/pickaxe_mmu/slots6/6_final.odb"
+gds = "build/pickaxe_mmu/results/asap7/pickaxe_mmu/slots6/6_final.gds"
+
+# the bump feed points follow the final layout
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/power_sources.toml"
 
 # modes
 [[mode]]
