@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pickaxe_mmu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench function model model-test cases early check-floorplan ci reset-states picture scan-flush check-routed check-walkers power-sources signoff
+.PHONY: bench function model model-test cases early check-floorplan ci reset-states picture scan-flush check-routed check-walkers power-sources signoff clock-report final-picture
 
 # function group on the RTL
 bench:
@@ -38,14 +38,17 @@ ci: model-test reset-states function ci-flow
 reset-states:
 	bash scripts/check_reset_states.sh
 
-# layout picture of the placed design for runs/
+# layout pictures for runs/, of the placed design and of the final layout
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_128x64.lef views/td_sensor.lef
 picture: place
 	ODB=$(PLACED_ODB) DEF=build/placed.def openroad -no_init -exit scripts/write_def.tcl
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/placed.def runs/placement.png \
-		$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-		$(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-		$(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_128x64.lef views/td_sensor.lef
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/placed.def runs/placement.png $(PICTURE_LEFS)
+
+final-picture: gds
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(FLOW_RESULTS)/6_final.def runs/layout.png $(PICTURE_LEFS)
 
 # scan flush on the stitched database
 scan-flush: cts
@@ -61,6 +64,14 @@ check-routed: route
 # two complete walkers on the routed block
 check-walkers: route
 	openroad -python -exit scripts/check_walkers.py $(ROUTED_ODB)
+
+# clock insertion, skew and port registers against the mean, one corner a session
+CLOCK_REPORT_ODB ?= $(FINAL_ODB)
+clock-report:
+	for corner in slow fast; do \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    CORNERS=$$corner CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) || exit 1; \
+	done
 
 # Bump feed points for sign-off, from the final database. Sign-off compares the committed copy
 # with the one built here, and power-sources renews the committed copy.

@@ -51,11 +51,15 @@ Sensor supply
 -------------
 
 The sensor runs on ``VDD_SNS``, a quiet supply at core voltage with its own
-bump. The bump sites of the block lie on a 40 um pitch aligned so that one
-site falls over the block center, and that site is the ``VDD_SNS`` bump. From
-it, dedicated M8 and M9 straps run down to the sensor, which sits in the gap
-between the array rows just north of the center. The main ``VDD`` and
-``VSS`` grid is cut around these straps, so no other current shares them. The
+bump. The bump sites of the block lie on a 40 um pitch for each net, and the
+``VDD_SNS`` bump takes the place of the ``VDD`` site over the sensor's own M9
+strap, about 13 um north of the block center. The chip's bump lattice must be
+aligned on that site. From it, dedicated M8 and M9 straps run down to the
+sensor, which sits in the gap between the array rows just north of the center.
+The main ``VDD`` and ``VSS`` grid is cut around these straps, so no other
+current shares them. The feed points given to sign-off are in
+``signoff/power_sources.toml``, written from the final layout by
+``scripts/power_sources.py``. The
 sensor returns its current on the main ``VSS``.
 
 The budget is 2 % static drop at the sensor's 0.5 mW. At the 0.7 V of the

@@ -450,12 +450,13 @@ The macro area follows from the abstracts.
 The plan sized the core for about 7,500 um2 of logic after repair. At 54 %
 utilization, counting cells, taps and macros over the core, that core is
 19,602 / 0.54, about 36,300 um2, and an aspect of 1.6 to 1 makes it about
-241 um wide and 150.6 um high. The first synthesis leaves about 2,300 um2
-less logic than that, before scan insertion and repair, so the core comes out
-smaller than planned. The outline is fixed at RTL freeze from the synthesized
-area, and the placed design's figures are in the run records under
-``runs/``. The widths and heights below are derived for the planned core and
-are checked against the frozen outline.
+241 um wide and 150.6 um high. The outline was fixed at RTL freeze from the
+synthesized area. Synthesis gives 5,987 um2 of logic once every flop is a scan
+flop, and taps, repair, the clock tree and hold buffers added 17 % to that in
+the first pass through routing, so the core is sized for 12,102 + 5,987 x 1.17
+um2 at 54 %. That makes a core of 35,428 um2 and a die of 240.73 x 150.66 um,
+within 2 % of the planned core. The widths and heights below are derived for
+the planned core and are checked against the frozen outline.
 
 The arrays form four way-pair slices. Slice s holds ways 2s and 2s + 1 on
 either side of a vertical logic channel of about 16 um, with the array pins
@@ -536,12 +537,20 @@ Power
 -----
 
 Power straps run on M8 and M9 only, with rails on M1 and M2 and via stacks
-between them. The straps cover about 40 % of M8 and M9. ``VDD`` and ``VSS``
-are fed at bump sites on a 40 um pitch, aligned so that one site falls over
-the block center, and the sites are given to sign-off as power sources. The
-site over the center is the dedicated ``VDD_SNS`` bump. ``VDD_SNS`` runs on
-its own M8 and M9 straps from that bump down to the sensor, and the main grid
-is cut around them. The sensor's ``VSS`` is the main ``VSS``.
+between them. The M9 straps run north to south in ``VDD`` and ``VSS`` pairs,
+eight pairs to a slice, centred on every channel and gap. Each strap is 2.6 um
+wide, 1 um from its partner, so the straps cover about two thirds of M9. Each
+stack from a rail to an M9 strap is two cuts wide, so that it takes few of the
+M3 to M7 tracks under the strap. The M8 straps run east to west, 0.42 um wide
+on every third rail of their own net, and pass between the other net's stacks.
+Over the arrays, whose grid the core's straps do not enter, the arrays' own
+M8 straps lie on every M4 supply pin row. ``VDD`` and ``VSS`` are fed at bump
+sites on a 40 um pitch for each net, the ``VSS`` sites half a pitch off the
+``VDD`` sites in both directions, and the sites are given to sign-off as power
+sources. The ``VDD_SNS`` bump takes the place of one ``VDD`` site over the
+sensor's own M9 strap, and the lattice is aligned on it. ``VDD_SNS`` runs on
+its own M8 and M9 straps down to the sensor, and the main grid is cut around
+them. The sensor's ``VSS`` is the main ``VSS``.
 
 .. list-table::
    :header-rows: 1

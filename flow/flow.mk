@@ -16,6 +16,7 @@ GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
 GLOBAL_ROUTED_ODB = $(FLOW_RESULTS)/5_1_grt.odb
+DETAILED_ROUTED_ODB = $(FLOW_RESULTS)/5_2_route_drt.odb
 ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
@@ -62,13 +63,16 @@ $(FLOW_KEYS)/place.key: FORCE
 	@$(FLOW_KEY) place $@ $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
 
 $(FLOW_KEYS)/cts.key: FORCE
-	@$(FLOW_KEY) cts $@ flow/scan_chains.tcl FLOW_CONSTRAINTS $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
+	@$(FLOW_KEY) cts $@ flow/scan_chains.tcl flow/clock_trunk.tcl FLOW_CONSTRAINTS $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
 
 $(FLOW_KEYS)/grt.key: FORCE
 	@$(FLOW_KEY) grt $@ MIN_CLK_ROUTING_LAYER $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) -s
 
 $(FLOW_KEYS)/route.key: FORCE
 	@$(FLOW_KEY) route $@ MIN_CLK_ROUTING_LAYER -- $(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) -s
+
+$(FLOW_KEYS)/eco.key: FORCE
+	@$(FLOW_KEY) eco $@ flow/eco.tcl FLOW_CONSTRAINTS $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
 
 $(FLOW_KEYS)/final.key: FORCE
 	@$(FLOW_KEY) final $@ $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
@@ -94,12 +98,18 @@ $(PLACED_ODB): $(GLOBAL_PLACED_ODB) $(FLOW_KEYS)/place.key
 $(CTS_ODB): $(PLACED_ODB) $(FLOW_KEYS)/cts.key
 	$(FLOW_ORFS) do-cts
 
-# global route with repair, then detailed route and fill cells
+# global route with repair, then detailed route
 $(GLOBAL_ROUTED_ODB): $(CTS_ODB) $(FLOW_KEYS)/grt.key
 	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) do-5_1_grt
 
-$(ROUTED_ODB): $(GLOBAL_ROUTED_ODB) $(FLOW_KEYS)/route.key
-	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(DETAILED_ROUTED_ODB): $(GLOBAL_ROUTED_ODB) $(FLOW_KEYS)/route.key
+	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+# repair of the last timing misses on the routed block, then fill cells
+$(ROUTED_ODB): $(DETAILED_ROUTED_ODB) $(FLOW_KEYS)/eco.key
+	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # density fill, final report and GDS
 $(FINAL_GDS): $(ROUTED_ODB) $(FLOW_KEYS)/final.key

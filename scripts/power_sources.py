@@ -3,12 +3,13 @@ import sys
 import odb
 
 # Each supply rail has bump sites on a 40 um pitch, the VSS sites half a pitch off the VDD sites in
-# both directions. The lattice starts from the VDD_SNS site over the sensor's own strap, which
-# takes the place of one VDD site. A bump's pad is 16 um wide, so every M9 strap of the bump's net
-# under the pad is fed, at three points along it. Sites whose pad would overhang the die are left out.
+# both directions. The lattice starts from the VDD_SNS site over the sensor's own M9 strap, which
+# takes the place of a VDD site. A bump's pad is 16 um wide, so every M9 strap of the bump's net
+# under the pad is fed, at points 2 um apart along it. The lattice is the chip's, so a site whose
+# pad straddles the die's edge feeds the straps under its part of the pad.
 PITCH = 40.0
 PAD = 16.0
-ALONG = (-6.0, 0.0, 6.0)
+ALONG = (-7.0, -5.0, -3.0, -1.0, 1.0, 3.0, 5.0, 7.0)
 
 
 def straps(block, name, units):
@@ -48,17 +49,18 @@ def main(path, output):
     left, bottom, right, top = sensor_strap[0]
     origin_x = round((left + right) / 2, 3)
     origin_y = round((bottom + top) / 2, 3)
-
-    sources = {"VDD": [], "VSS": [], "VDD_SNS": [["M9", origin_x, origin_y]]}
+    sources = {"VDD_SNS": points(origin_x, origin_y, sensor_strap)}
+    sources["VDD"], sources["VSS"] = [], []
     for name, shift in (("VDD", 0.0), ("VSS", PITCH / 2)):
         strips = straps(block, name, units)
         first_x = (origin_x + shift) % PITCH
         first_y = (origin_y + shift) % PITCH
-        x = first_x
-        while x <= width - PAD / 2:
-            y = first_y
-            while y <= height - PAD / 2:
-                if x >= PAD / 2 and y >= PAD / 2 and (x, y) != (origin_x, origin_y):
+        x = first_x - PITCH
+        while x < width + PAD / 2:
+            y = first_y - PITCH
+            while y < height + PAD / 2:
+                centre = abs(x - origin_x) < 1e-6 and abs(y - origin_y) < 1e-6
+                if x > -PAD / 2 and y > -PAD / 2 and not centre:
                     sources[name] += points(x, y, strips)
                 y += PITCH
             x += PITCH

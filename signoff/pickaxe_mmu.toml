@@ -35,12 +35,26 @@ lef = "views/td_sensor.lef"
 lib = { slow = "views/td_sensor_ss.lib", typical = "views/td_sensor_tt.lib", fast = "views/td_sensor_ff.lib" }
 model = ["views/td_sensor_model.sv"]
 
+# The specification budgets the scan ports for the shift mode only. In the functional mode nothing
+# outside samples or drives them, and the constraints give them half a clk period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis, so the RTL ties scan_out low"
+
+# Synthesis recodes the initialization state machine and rebuilds its busy flag, which equals
+# "state not ready", from the new state bits.
+[[retimed]]
+registers = ["u_translate.u_init.busy"]
+reason = "synthesis recodes the initialization state machine and derives busy from its recoded state bits"
 
 # crossings
 [[crossing]]

@@ -1,0 +1,129 @@
+Routing to GDS and the first whole sign-off run
+===============================================
+
+This record follows the first pass (``runs/route_first_pass.rst``) from its
+unfinished detailed route to a routed GDS and the first whole ``signoff run``
+in both modes, and then to the second layout that the run's misses called
+for. All flow runs used 8 threads unless stated otherwise.
+
+Via stacks and detailed routing
+-------------------------------
+
+The first detailed route ended its first iteration with 42,576 violations,
+12,308 of them M3 shorts. The cause was the power grid. Every M2 rail met each
+M9 strap of its net with a via stack as wide as the 1.6 um strap, so under
+every strap the stacks' landing pads closed the vertical layers. Since the
+straps repeat every 7.86 um in pairs, they took 44 % of the M3, M5 and M7
+tracks. The global router saw part of that and the detailed router all of it.
+The stacks are now two cuts wide (``add_pdn_connect -max_columns 2``). On the
+same clock tree database the global router's capacities rose and the first
+iteration of detailed routing fell to a third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stacks as wide as the strap
+     - stacks two cuts wide
+   * - global-route capacity M3 / M5 / M7
+     - 527,574 / 491,777 / 429,551
+     - 781,281 / 719,573 / 611,250
+   * - violations after iteration 0 (6 threads)
+     - 42,576 (23 min)
+     - 13,594 (18 min)
+
+In the same change the outline was fixed for RTL freeze. Taps, repair, the
+clock tree and hold buffers had added 17 % to the synthesized logic by
+global routing, so ``FLOORPLAN_CELL_GROWTH`` went from 1.03 to 1.17: the die
+became 240.73 x 150.66 um, placement stood at 51.6 % and global routing at
+53.9 %. The functional constraints now give the scan ports half a ``clk``
+period, so the repair after the tree no longer needs false paths of its own.
+
+The detailed route of that layout (the stock clock tree) converged in 51
+minutes, and fill, the final report and the GDS took 4 more::
+
+   [INFO DRT-0199]   Number of violations = 13518.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 1702.    (iteration 1)
+   [INFO DRT-0199]   Number of violations = 1162.    (iteration 2)
+   [INFO DRT-0199]   Number of violations = 0.
+
+First whole sign-off run
+------------------------
+
+``signoff run signoff/pickaxe_mmu.toml`` on that layout, both modes at SS,
+TT and FF, took 14 minutes and ended ``SIGNOFF FAIL``: 25 checks passed,
+structure, ir, slack, sdc and record failed, and frozen, antenna, levels and
+faults had nothing to judge. DRC, LVS, routing, equivalence, the netlist's
+match with the RTL, crossings, clocks, electrical limits and gate-level
+simulation on the final netlist passed.
+
+::
+
+   FAIL  structure    7 of 10 items passed
+         fail pending/constant_output: nothing fails under the pending row pickaxe_mmu:structure:constant_output: remove the row
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.00146 ns (at least 0), scan_in[0] to u_translate.g_slice[0].u_slice.tag_word[95]$_SDFF_PN0_/SI; 1 of 14484 endpoints miss
+   FAIL  sdc          19 of 21 items passed
+         fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: no [[timing.port]] gives input_ns
+   FAIL  ir           1 of 3 items passed
+         fail drop/VDD: 8.4016 % (at most 2.5), 58.8 mV at u_translate.g_slice[3].u_slice.u_tag_1.u_ram (231.272, 120.96)
+         fail drop/VSS: 4.7079 % (at most 2.5), 33 mV at u_translate.g_slice[3].u_slice.u_tag_0.u_ram (198.44, 120.576)
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for pickaxe_mmu: run once with --record, and commit it
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS (func)
+     - +20.8 ps
+   * - hold slack, FF (func and shift)
+     - -1.46 ps, one endpoint
+   * - power at TT, workload
+     - 128.3 mW, of which 115.5 mW in the arrays and sensor
+   * - static drop VDD / VSS
+     - 8.40 % / 4.71 %
+   * - wire length
+     - 412,919 um, 0 router violations, 0 DRC violations
+   * - utilization
+     - 53.9 %
+
+The structure rows of ``signoff/pending`` described the placed database's
+unstitched scan ports and were removed. The scan ports had no budget of the
+specification's in the functional mode, so the configuration gives them the
+half period that the constraints give. The rtl check had first failed on the
+initialization state machine's ``busy`` flag, which synthesis rebuilds from
+the recoded state bits; it is listed under ``[[retimed]]`` and the check
+passes. The single hold miss is a scan input whose path the extracted wires
+made 1.5 ps short; the flow now ends routing with a repair on the routed
+block (``flow/eco.tcl``) that extracts the wires, repairs the remaining
+setup and hold misses with 5 ps of margin, and routes the changed nets again.
+
+Static drop
+-----------
+
+The drop is the arrays'. At the workload's activity the cells draw 13 mW and
+the arrays and sensor 115 mW, about 9 mA for each array. The worst points
+were the arrays at the block's east and west edges, 30 um and more from the
+nearest ``VDD`` bump, and the drop map (30 x 25 um tiles, worst drop in mV)
+showed every edge column far above the middle of the block::
+
+   32.8   8.5   5.0   5.4   6.2   4.1  19.5  43.1
+   47.4   8.6   4.9  11.2  10.6   8.7  17.7  58.8
+   20.2   4.9   6.9   6.4   6.6   3.8  14.3  28.4
+   33.9   7.1   7.4  11.0  10.4   7.6  18.1  43.1
+
+Two faults of the grid were found. The core's M8 straps stop at every array,
+because pdngen keeps a core grid out of a macro that has a grid of its own,
+so over the array rows no M8 carried current sideways and each array was fed
+only along the two M9 straps of each net that cross it. The M9 straps,
+1.6 um wide at 0.4 ohm a square, lose 0.25 ohm a micron. A third fault lay
+in the feed points: bump sites whose pad would overhang the die had been left
+out, which left the east edge without a ``VDD`` site. With the sites whose
+pads straddle the edge counted, as the chip's lattice does, the same layout
+read 6.74 % on ``VDD`` and 3.86 % on ``VSS`` (a run of ``--only power,ir``).
+The second layout widens the M9 straps to 2.6 um, puts the core's M8 straps
+on every third rail of their net (1.62 um pitch, 0.42 um wide, from 2.16 um
+and 0.36 um), and gives the arrays' grid its own M8 straps on every M4 supply
+pin row.
