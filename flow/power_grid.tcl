@@ -59,11 +59,12 @@ add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing 1.0 -pitch $str
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $cut_pitch
 
 # The core's M8 straps stop at the arrays, which left the arrays fed only along the M9 straps over
-# them in the first sign-off run. The arrays' own grid carries M8 straps across them, one on every
-# M4 pin row, so that each passes between the other net's via stacks.
+# them in the first sign-off run. The arrays' own grid carries an M8 strap over every M4 supply pin
+# row. Each pin reaches its strap by one stack in the middle of the array, sixteen cuts wide,
+# which leaves the rest of M5 to M7 over the array to signals.
 define_pdn_grid -name arrays -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_128x64} -halo {0 0 0 0}
 add_pdn_stripe -grid arrays -layer M8 -width 0.3 -spacing 0.084 -pitch 0.768 -offset 0.432 -starts_with POWER -nets {VDD VSS}
-add_pdn_connect -grid arrays -layers {M4 M9} -cut_pitch $cut_pitch -max_columns $stack_columns
+add_pdn_connect -grid arrays -layers {M4 M8} -cut_pitch $cut_pitch -max_columns 16
 add_pdn_connect -grid arrays -layers {M8 M9} -cut_pitch $cut_pitch
 
 # The sensor has its own grid, which keeps the main straps 1 um clear of it. Its VSS strap is
