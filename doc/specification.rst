@@ -521,12 +521,16 @@ M7, with M8 and M9 left to power.
 Clocking
 --------
 
-``clk`` enters at the north edge. A trunk on M6 and M7 runs south to tap
-buffers at the foot of each slice and along the south band. The SRAM clock
-pins hang on the register tree of their own channel rather than on a
-separate macro tree, so the SRAM capture at edge 1 and the channel registers
-around it share one balanced branch. The port registers under the south pins
-stay within 55 ps of their mean arrival at every corner.
+``clk`` enters at the north edge. The plan's tree is a trunk on M6 and M7
+running south to tap buffers at the foot of each slice and along the south
+band. The current layout's tree is the tree builder's own, built from BUFx12
+cells and routed on M5 to M7, and the designed trunk is not yet part of it.
+The SRAM clock pins hang on the register tree of their own channel rather
+than on a separate macro tree, so the SRAM capture at edge 1 and the channel
+registers around it share one balanced branch. Each SRAM has a leaf buffer of
+its own, fed from the net above the leaf of its nearest register. The port
+registers under the south pins stay within 55 ps of their mean arrival at
+every corner.
 
 ``pclk`` serves only the north band and the sensor, with one branch down to
 the sensor in the gap. The clock gates are ``ICGx1_ASAP7_75t_R`` cells behind
@@ -538,15 +542,15 @@ Power
 
 Power straps run on M8 and M9 only, with rails on M1 and M2 and via stacks
 between them. The M9 straps run north to south in ``VDD`` and ``VSS`` pairs,
-eight pairs to a slice, centred on every channel and gap. Each strap is 2.6 um
-wide, 1 um from its partner, so the straps cover about two thirds of M9. Each
-stack from a rail to an M9 strap is two cuts wide, so that it takes few of the
-M3 to M7 tracks under the strap. The M8 straps run east to west, 0.42 um wide
-on every third rail of their own net, and pass between the other net's stacks.
-Over the arrays, whose grid the core's straps do not enter, the arrays' own
-M8 straps lie on every M4 supply pin row. ``VDD`` and ``VSS`` are fed at bump
-sites on a 40 um pitch for each net, the ``VSS`` sites half a pitch off the
-``VDD`` sites in both directions, and the sites are given to sign-off as power
+eight pairs to a slice, centred on every channel and gap, each strap 1.6 um
+wide and 1 um from its partner. The M8 straps run east to west, 0.36 um wide
+and centred on a rail of their own net every 2.16 um, and pass between the
+other net's stacks. The straps cover about 40 % of M8 and M9. Each stack from
+a rail to an M9 strap is two cuts wide, so that it takes few of the M3 to M7
+tracks under the strap. The arrays' M4 supply pins reach the M9 straps over
+them by stacks of the same width. ``VDD`` and ``VSS`` are fed at bump sites on
+a 40 um pitch for each net, the ``VSS`` sites half a pitch off the ``VDD``
+sites in both directions, and the sites are given to sign-off as power
 sources. The ``VDD_SNS`` bump takes the place of one ``VDD`` site over the
 sensor's own M9 strap, and the lattice is aligned on it. ``VDD_SNS`` runs on
 its own M8 and M9 straps down to the sensor, and the main grid is cut around

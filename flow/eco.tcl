@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
-set block [ord::get_db_block]
 
 # constraints with the tree built, scan_en free so that the shift paths are held as well
 set ::clock_tree_built 1
@@ -16,64 +15,59 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-set setup_margin 5
+proc worst {side} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+utl::info FLW 941 [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" [worst max] [worst min]]
+report_checks -path_delay min -group_path_count 3 -fields {input_pin} -digits 1
+
+# A detailed route of the whole block again for a few changed nets rerouted every net here and
+# broke down, so the routed block is repaired by threshold swaps alone. A cell's flavours share
+# their footprint and pins, so no wire changes. Each round slows the buffers that drive a hold
+# miss's endpoint, and the buffers in front of them, by one flavour (SLVT to LVT to RVT).
+# Extraction drops the router's patches from this session's database, so the swaps are written
+# out and applied to the routed database by eco_apply.tcl.
+proc slower {name} {
+  if {[regsub {_SL$} $name {_L} next]} {
+    return $next
+  }
+  if {[regsub {_L$} $name {_R} next]} {
+    return $next
+  }
+  return ""
+}
+
 set hold_margin 5
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 941 [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
-  utl::info FLW 942 "no repair needed"
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-  exit
-}
-
-# Placed cells are locked for the repair, so that only new and resized cells move.
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend placed $inst
-  }
-}
-
-# pins of every net, to find the nets that the repair rewires
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-}
-
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
-
-# A rewired net loses its old wire and is routed again.
-set rewired 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+set swaps 0
+set list [open $::env(RESULTS_DIR)/5_eco_swaps.txt w]
+for {set round 0} {$round < 10 && [worst min] < $hold_margin} {incr round} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {![string match BUF* $master] && ![string match HB* $master]} {
+        break
+      }
+      set target [slower $master]
+      if {$target ne "" && [get_lib_cells -quiet */$target] ne ""} {
+        replace_cell $cell [lindex [get_lib_cells */$target] 0]
+        puts $list "[get_full_name $cell] $target"
+        incr swaps
+        incr changed
+        break
+      }
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
     }
-    incr rewired
+  }
+  if {!$changed} {
+    break
   }
 }
-utl::info FLW 943 "$rewired nets rewired by the repair"
-global_route -end_incremental
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -verbose 1
-
-# timing on the rerouted block
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-utl::info FLW 944 [format "after the repair: worst setup slack %.1f ps, worst hold slack %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+utl::info FLW 942 [format "%d threshold swaps: worst setup slack %.1f ps, worst hold slack %.1f ps" $swaps [worst max] [worst min]]
+close $list

@@ -29,10 +29,7 @@ foreach west [$block getInsts] {
 set channels [lsort -real -unique $channels]
 set strap_pitch [expr {0.002 * round(([lindex $channels 1] - [lindex $channels 0]) / 8 / 0.002)}]
 set first_pair [expr {[lindex $channels 0] - $core_left - $strap_pitch * floor(([lindex $channels 0] - $core_left - 2.2) / $strap_pitch)}]
-# Each M9 strap is 2.6 um wide, 1 um from its partner. At the plan's 1.6 um the arrays, which
-# draw 9 mA each, dropped 8.4 % on VDD in the first sign-off run.
-set strap_width 2.6
-set strap_offset [expr {$first_pair - ($strap_width + 1.0) / 2}]
+set strap_offset [expr {$first_pair - 1.3}]
 
 # Every via array is cut at a pitch of 0.114 um. The default arrays break the deck's V6 spacing
 # and its M8 to M9 via rule, which only sign-off sees.
@@ -46,26 +43,20 @@ set stack_columns 2
 define_pdn_grid -name rails -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid rails -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid rails -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
-add_pdn_stripe -grid rails -layer M9 -width $strap_width -spacing 1.0 -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS}
+add_pdn_stripe -grid rails -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS}
 add_pdn_connect -grid rails -layers {M1 M2}
 add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch $cut_pitch -max_columns $stack_columns
 
 # Each M8 strap is centred on a rail of its own net and is narrow enough to pass between the
-# other net's via stacks, so it runs unbroken under the M9 straps of both nets. A pitch of 1.62 um
-# is the closest at which the VDD and VSS straps stay evenly spaced, each on a rail of its own net.
+# other net's via stacks, so it runs unbroken under the M9 straps of both nets.
 define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width 0.42 -spacing 0.39 -pitch 1.62 -offset 0.27 -starts_with POWER -nets {VDD VSS}
-add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing 1.0 -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS}
+add_pdn_stripe -grid mesh -layer M8 -width 0.36 -spacing 0.45 -pitch 2.16 -offset 0.27 -starts_with POWER -nets {VDD VSS}
+add_pdn_stripe -grid mesh -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS}
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $cut_pitch
 
-# The core's M8 straps stop at the arrays, which left the arrays fed only along the M9 straps over
-# them in the first sign-off run. The arrays' own grid carries an M8 strap over every M4 supply pin
-# row. Each pin reaches its strap by one stack in the middle of the array, sixteen cuts wide,
-# which leaves the rest of M5 to M7 over the array to signals.
+# arrays, from their M4 pins to the M9 straps
 define_pdn_grid -name arrays -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_128x64} -halo {0 0 0 0}
-add_pdn_stripe -grid arrays -layer M8 -width 0.3 -spacing 0.084 -pitch 0.768 -offset 0.432 -starts_with POWER -nets {VDD VSS}
-add_pdn_connect -grid arrays -layers {M4 M8} -cut_pitch $cut_pitch -max_columns 16
-add_pdn_connect -grid arrays -layers {M8 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid arrays -layers {M4 M9} -cut_pitch $cut_pitch -max_columns $stack_columns
 
 # The sensor has its own grid, which keeps the main straps 1 um clear of it. Its VSS strap is
 # centred on a main VSS strap row, which sensor_supply.tcl joins to it afterwards. Its VDD_SNS
@@ -75,11 +66,11 @@ set sensor_left [expr {double([$sensor xMin]) / $units}]
 set sensor_bottom [expr {double([$sensor yMin]) / $units}]
 set sensor_middle [expr {double([$sensor yMin] + [$sensor yMax]) / 2 / $units}]
 set core_bottom [expr {double([$core yMin]) / $units}]
-set vss_row [expr {$core_bottom + 1.08 + 1.62 * round(($sensor_middle - $core_bottom - 1.08) / 1.62)}]
+set vss_row [expr {$core_bottom + 1.08 + 2.16 * round(($sensor_middle - $core_bottom - 1.08) / 2.16)}]
 set pair_center [expr {$core_left + $first_pair + $strap_pitch * round(($sensor_left + 6.0 - $core_left - $first_pair) / $strap_pitch)}]
 
 define_pdn_grid -name sensor -voltage_domains CORE -macro -instances {^u_sensor$} -grid_over_boundary -halo {0 0 0 0}
 add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 2.0 -pitch 7.2 -offset [expr {$vss_row - 3.6 - $sensor_bottom}] -nets {VDD_SNS VSS}
-add_pdn_stripe -grid sensor -layer M9 -width $strap_width -pitch 12.0 -offset [expr {$pair_center - ($strap_width + 1.0) / 2 - $sensor_left}] -number_of_straps 1 -nets {VDD_SNS}
+add_pdn_stripe -grid sensor -layer M9 -width 1.6 -pitch 12.0 -offset [expr {$pair_center - 1.3 - $sensor_left}] -number_of_straps 1 -nets {VDD_SNS}
 add_pdn_connect -grid sensor -layers {M7 M8} -cut_pitch $cut_pitch
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch $cut_pitch

@@ -123,7 +123,59 @@ in the feed points: bump sites whose pad would overhang the die had been left
 out, which left the east edge without a ``VDD`` site. With the sites whose
 pads straddle the edge counted, as the chip's lattice does, the same layout
 read 6.74 % on ``VDD`` and 3.86 % on ``VSS`` (a run of ``--only power,ir``).
-The second layout widens the M9 straps to 2.6 um, puts the core's M8 straps
-on every third rail of their net (1.62 um pitch, 0.42 um wide, from 2.16 um
-and 0.36 um), and gives the arrays' grid its own M8 straps on every M4 supply
-pin row.
+A second layout was built to cure both, with three changes: M9 straps
+2.6 um wide, the core's M8 straps on every third rail of their net (1.62 um
+pitch, 0.42 um wide, from 2.16 um and 0.36 um), and M8 straps of the arrays'
+own grid on every M4 supply pin row. Its first try left ten arrays' ``VDD``
+pins open, since with a strap of the same net between the M4 pins and M9
+pdngen placed no stack at all; the global-placement grid check of ``make
+ci`` failed on it::
+
+   [WARNING PSM-0039] Unconnected instance u_translate.g_slice\[3\].u_slice.u_tag_1.u_ram/VDD at location (231.272um, 120.960um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+With stacks from each pin row to its own M8 strap instead, no array pin was
+open, and the layout went through the clock tree, global routing (no
+overflow) and detailed routing. Detailed routing then stalled on the arrays'
+stacks: pdngen built each one from a 16-cut M4 to M5 via at the array's edge,
+an M5 jog and a single-cut M5 to M6 via in the middle, and signal wires over
+the arrays' edges broke spacing and rectangle rules against them, mostly
+beside the walk-cache arrays (x 150 to 170 um, y 20 to 30 um)::
+
+   [INFO DRT-0199]   Number of violations = 88.
+   Viol/Layer          M5     V5     M6     V6     M7
+   CutSpcTbl            0      4      0      1      0
+   Metal Spacing        3      0     25      0      0
+   Rect Only           45      0      0      0      0
+   Short                0      0      6      1      3
+
+It was stopped in its seventh iteration, with too little of the session left
+for another layout, and the flow went back to the first layout's grid. The
+second layout's static drop was therefore not measured. Its clock tree was the
+designed trunk of the plan (21 BUFx16f buffers from the north pin to four taps
+at the slice feet, four across the south band and seven for the clock gates,
+with the tree builder working only below them). On the first layout's
+placement that trunk gave, with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - builder's tree
+     - designed trunk
+   * - SS insertion min / mean / max (ps)
+     - 326.6 / 376.7 / 411.4
+     - 276.7 / 309.7 / 340.6
+   * - FF mean and spread (ps)
+     - 212.2, 59.1
+     - 195.1, 49.5
+   * - port registers from the mean, SS / FF (ps)
+     - 26.4 / 25.1
+     - 29.9 / 21.1
+   * - hold buffers after the tree
+     - 5,424
+     - 4,738
+
+The trunk left the flow with the second layout, since the first layout's
+figures below come from the builder's tree; its script is in the history of
+``flow/clock_trunk.tcl``.

@@ -80,3 +80,24 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 42,576 after the first iteration
      - 33,894
      - route_first_pass.rst
+   * - two-cut via stacks, same clock tree database
+     - detailed route, first iteration
+     - 6
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 13,594 after the first iteration
+     - 33,894
+     - first_signoff.rst
+   * - first layout: outline for the finished block, stock clock tree
+     - GDS, whole sign-off run
+     - 6
+     - 0 (worst slack +20.8)
+     - 0
+     - -1.46 at FF, one endpoint
+     - 0
+     - 0 (router and deck)
+     - 35,428
+     - first_signoff.rst
+
