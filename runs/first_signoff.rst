@@ -179,3 +179,90 @@ placement that trunk gave, with placement parasitics:
 The trunk left the flow with the second layout, since the first layout's
 figures below come from the builder's tree; its script is in the history of
 ``flow/clock_trunk.tcl``.
+
+Sign-off run of the final layout
+--------------------------------
+
+The flow of the first layout, with the repair on the routed block added,
+builds the final layout: the repair found its one hold miss on RVT buffers
+already and swapped nothing, so the final layout is the first one. Its whole
+sign-off run, with the scan ports' budgets given, the stale pending rows
+removed and the feed points counted as above, was recorded with ``--record``
+(``runs/signoff.csv``) and ended::
+
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.00146 ns (at least 0), scan_in[0] to u_translate.g_slice[0].u_slice.tag_word[95]$_SDFF_PN0_/SI; 1 of 14484 endpoints miss
+   FAIL  ir           1 of 3 items passed
+         fail drop/VDD: 6.7393 % (at most 2.5), 47.2 mV at u_translate.g_slice[0].u_slice.u_tag_0.u_ram (9.656, 120.96)
+         fail drop/VSS: 3.8607 % (at most 2.5), 27 mV at u_translate.g_slice[3].u_slice.u_data_0.u_ram (198.44, 58.368)
+   SIGNOFF FAIL pickaxe_mmu (not signed off): 27 passed; failed: ir, slack; not applicable: frozen, antenna, levels, faults, record
+
+Both misses are now rows of ``signoff/pending``. The same run again, with
+those rows and the recorded figures, ended::
+
+   SIGNOFF OPEN pickaxe_mmu (not signed off): 28 passed; open: ir, slack; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check or figure
+     - first run
+     - final run
+   * - checks passed
+     - 25
+     - 27, and 28 with the record compared
+   * - structure, sdc
+     - failed
+     - passed
+   * - record
+     - failed (no ``runs/signoff.csv``)
+     - not compared, figures written
+   * - hold slack at FF
+     - -1.46 ps
+     - -1.46 ps
+   * - static drop VDD / VSS
+     - 8.40 % / 4.71 %
+     - 6.74 % / 3.86 %
+   * - setup slack at SS
+     - +20.8 ps
+     - +20.8 ps
+   * - clock slew at TT, worst
+     - 59.3 ps
+     - 59.3 ps (limit 60)
+
+The project's own checks on the final database all passed:
+``scripts/check_routed.py`` (utilization 53.9 %, aspect 1.598, SLVT 11.7 %
+of 48,604 cells, the sensor 14.0 um from the centre with no cell within 3 um
+and no signal wire on M1 to M4 over it, all 49,590 signal nets routed, none
+above M7, pins on their edges and layers), ``scripts/check_sensor_drop.py``
+(``VDD_SNS`` 0.073 %, 0.51 mV), ``scripts/check_walkers.py`` (1,292 flops in
+each walker), ``scripts/scan_flush.py`` (all 6,598 scan flops on the nine
+chains) and the four-state reset check. The finished-block utilization item
+was seen to fail on the placed database (51.6 %). ``make clock-report`` on the
+final database, with its extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - register insertion min / mean / max (ps)
+     - 287.7 / 336.8 / 372.6
+     - 162.7 / 193.7 / 227.2
+   * - port registers, farthest from the mean (ps)
+     - 35.8
+     - 33.5
+   * - arrays against the register mean (ps)
+     - +11.1 to +36.7
+     - +5.4 to +29.6
+
+Not checked
+-----------
+
+The second layout's static drop and sign-off figures were not measured,
+since it did not route. No hand-off views (LEF, Liberty) were written. The
+arrays' and sensor's timing views are typical only, so figures on their paths
+are estimates, and the drop counts the arrays at the power that Liberty and
+the specification give them.
+

@@ -100,4 +100,24 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0 (router and deck)
      - 35,428
      - first_signoff.rst
+   * - second layout: wider M9, denser M8, M8 over the arrays, designed trunk
+     - detailed route, stopped
+     - 6
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 88 after seven iterations
+     - 35,428
+     - first_signoff.rst
+   * - final layout: the first, with the routed-block repair (no swap)
+     - GDS, whole sign-off run recorded
+     - 6
+     - 0 (worst slack +20.8)
+     - 0
+     - -1.46 at FF, one endpoint
+     - 0
+     - 0 (router and deck)
+     - 35,428
+     - first_signoff.rst
 
