@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000   # ceiling, twice the planned 50,000
+cells = 83000   # ceiling, twice the planned 41,500
 
 [limits]
 ir_drop_pct = 2.5
@@ -79,3 +79,9 @@ max = 6
 [[goal]]
 figure = "bench_walk_step_cycles"
 max = 5
+
+# outline fixed at RTL freeze for 54 % utilization at 1.6 to 1 (240.73 x 150.66 um)
+[[goal]]
+figure = "die_area_um2"
+min = 35900.0
+max = 36300.0
