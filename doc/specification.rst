@@ -598,7 +598,7 @@ The interface specification and a Python reference model (in ``model/``) come
 before the RTL. The model implements the interface specification at the level
 of transactions and gives the bench its expected responses, results and
 register contents. The self-checking testbench is written from the interface
-specification by an engineer other than the RTL's author. It runs as eleven
+specification by an engineer other than the RTL's author. It runs as twelve
 runs, selected by name, which together take less than 40 seconds.
 
 .. list-table::
@@ -623,7 +623,7 @@ runs, selected by name, which together take less than 40 seconds.
      - Every injection with its expected outcome at the ports, log and
        counters, some with their checker disabled, log overflow, counter
        saturation, L2 errors twice on one fetch, a walk that mismatches three
-       times.
+       times, and the directed case ``join_marks``.
    * - ``test=reset_core``
      - ``rst_n`` in mid-traffic with walks, completions and a hint in flight,
        a request in the cycle the reset falls and in the first cycle after it
@@ -639,7 +639,7 @@ runs, selected by name, which together take less than 40 seconds.
    * - ``test=purge``
      - Purges with walks in flight and lookups in the pipeline, a page table
        changed before the purge, a new directory base taking effect, STATUS
-       during and after.
+       during and after, and the directed case ``purged_completion``.
    * - ``test=apb``
      - Every register, field, access type and reset value, unmapped offsets,
        wait states on core registers, sensor control and the ``pm_`` port.
@@ -650,14 +650,53 @@ runs, selected by name, which together take less than 40 seconds.
    * - ``test=random``
      - Constrained random traffic on all ports against the reference model,
        with random L2 latency and order.
+   * - ``test=review``
+     - The directed cases of the protocol models' counterexamples.
+
+Each run replays a stream of commands that the reference model generates.
+Two directed cases need port timing that a stream cannot express, so the
+bench runs them itself after the stream of their run. Each
+builds its own page tables under its own directory base and starts from a
+core reset, and each checks from the ports that it reached the state it is
+written for.
+
+* ``join_marks`` (``test=errors``). Two installs armed with TLB_DOUBLE
+  leave double-bit errors in ways 0 and 1 of one set, and the next install
+  writes way 0 of another set. Five walks held at their leaves keep walk
+  slots 0 to 4 busy, so a D-port miss in the bad set walks in slot 5 with
+  both ways marked uncorrectable, and an I-port request for the same page
+  joins that walk. A join changes no mark, so the install replaces way 0. A
+  later hit on the page must log class 2 for way 1 of the set and count one
+  uncorrectable error. The leaf must be fetched with ``l2_req_id`` 5, and
+  both requesters must answer in the same cycle.
+* ``purged_completion`` (``test=purge``). With CHECK_L2_PARITY off, six
+  D-port walks read leaves whose parity is wrong in the lane of frame bits
+  11 to 4, so only the lane checks of a done answer could see it. In each of
+  ten trials the purge starts one ``pclk`` cycle later. A walk busy at the
+  acceptance is purged, so every first answer after the ports reopen must be
+  retry. That includes a walk that had ended done before the acceptance and
+  waited for the install unit with its frame. The case fails unless some
+  trial had such a walk, seen as a leaf on the pins at least 8 cycles before
+  the ports closed and a first answer after they reopened.
+
+The mutant check draws 30 mutants over all modules and 20 in control logic.
+Two survivors are known, and no stimulus at the ports reaches them. One
+inverts a syndrome bit at one position's correction in the decoder of the
+data word of way 3, the other inverts one term of the walk-cache data
+syndrome. Both act only on a data word that holds an odd number of inverted
+bits. Every array word is written through an encoder, and the injections
+invert data codeword bits 3 and 5 together, so no data word ever holds a
+single-bit error. A test would have to corrupt an array word from inside the
+design. The sign-off's rules forbid a bench to reach inside the design, and
+the netlists that the mutant and gate-level checks simulate are flattened, so
+no single path names the array in all of them.
 
 Two Murphi models, one of the walk messages and one of the lookup pipeline
 with its walk slots and installs, are checked by ``make model`` outside CI.
 Their scope and what they leave out are described in the protocol model
 notes. The rules that their counterexamples forced are written into the
 sections Slot arbiter, Miss handler, Install, Purge and Walk unit interface
-above. Each counterexample becomes a directed case of a twelfth run,
-``test=review``, which is not yet in the bench.
+above. Each counterexample is a directed case of ``test=review``.
 
 Sign-off
 --------

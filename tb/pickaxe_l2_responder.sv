@@ -71,6 +71,7 @@ module pickaxe_l2_responder
     if (req_addr == watch_address) begin
       watch_seen = 1;
     end
+    fetch_slot[req_addr] = int'(req_id);
     pending[req_id] = 1;
     due[req_id] = cycle + longint'(latency) - 1;
     pending_address[req_id] = req_addr;
@@ -141,12 +142,16 @@ module pickaxe_l2_responder
         if (events_armed && pending_address[chosen] == event_address && event_cycle[EVENT_RESPONSE] < 0) begin
           event_cycle[EVENT_RESPONSE] = longint'(cycle) + 1;
         end
+        if (!response_cycle.exists(pending_address[chosen])) begin
+          response_cycle[pending_address[chosen]] = longint'(cycle) + 1;
+        end
         driven_corrupt = corrupt;
         pending[chosen] = 0;
         rsp_valid <= 1;
         rsp_id <= 3'(chosen);
         rsp_data <= pending_data[chosen];
-        rsp_data_par <= byte_lanes(pending_data[chosen]) ^ {7'd0, corrupt && !corrupt_with_err};
+        rsp_data_par <= byte_lanes(pending_data[chosen]) ^ {7'd0, corrupt && !corrupt_with_err}
+                        ^ (corrupt_lanes.exists(pending_address[chosen]) ? corrupt_lanes[pending_address[chosen]] : 8'd0);
         rsp_err <= corrupt && (corrupt_with_err || (l2_random_corrupt && $urandom_range(1) == 1));
       end else if (spurious_id >= 0 && !pending[spurious_id]) begin
         driven_spurious = 1;

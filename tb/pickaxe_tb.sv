@@ -673,6 +673,324 @@ module pickaxe_tb;
     $display("FIGURE walk_step_cycles %0d", walk_step_max);
   endtask
 
+  // directed cases that the generated streams cannot express, run after the stream of their run
+  localparam logic [51:0] DIRECTED_BASE = 52'h0_00D1_EC00_0000;
+  localparam logic [11:0] REGISTER_COMMAND = 12'h004;
+  localparam logic [11:0] REGISTER_STATUS = 12'h008;
+  localparam logic [11:0] REGISTER_DIR_BASE_LOW = 12'h010;
+  localparam logic [11:0] REGISTER_DIR_BASE_HIGH = 12'h014;
+  localparam logic [11:0] REGISTER_CHECK_ENABLE = 12'h018;
+  localparam logic [11:0] REGISTER_INJECT = 12'h01C;
+  localparam logic [11:0] REGISTER_ERROR_LOG = 12'h020;
+  localparam logic [11:0] REGISTER_ERROR_ADDRESS = 12'h024;
+  localparam logic [11:0] REGISTER_UNCORRECTABLE_COUNT = 12'h044;
+  localparam logic [15:0] MISS_FLAGS = 16'((1 << REQUEST_MISS) | (1 << REQUEST_NOT_RESIDENT));
+
+  logic [39:0] next_table;
+
+  // first answer to each id of each port since the record was cleared
+  bit watch_answers = 0;
+  longint first_cycle[2][16];
+  logic [1:0] first_status[2][16];
+
+  always @(posedge clk) begin
+    if (watch_answers && rst_n) begin
+      if (itlb_rsp_valid && first_cycle[0][itlb_rsp_id] < 0) begin
+        first_cycle[0][itlb_rsp_id] = longint'(cycle);
+        first_status[0][itlb_rsp_id] = itlb_rsp_status;
+      end
+      if (dtlb_rsp_valid && first_cycle[1][dtlb_rsp_id] < 0) begin
+        first_cycle[1][dtlb_rsp_id] = longint'(cycle);
+        first_status[1][dtlb_rsp_id] = dtlb_rsp_status;
+      end
+    end
+  end
+
+  function automatic void clear_answers();
+    for (int port = 0; port < 2; port++) begin
+      for (int id = 0; id < 16; id++) begin
+        first_cycle[port][id] = -1;
+      end
+    end
+  endfunction
+
+  function automatic logic [63:0] directed_va(input int region, input int middle, input logic [7:0] set_index,
+                                              input logic [11:0] offset);
+    return {7'd0, 27'(region), 10'(middle), set_index, offset};
+  endfunction
+
+  // directory, four tables and a leaf, sharing the tables already written; returns the leaf's address
+  function automatic logic [63:0] map_page(input logic [11:0] asid, input logic [63:0] va, input logic [39:0] frame,
+                                           input logic [7:0] attr);
+    logic [63:0] address;
+    logic [39:0] origin;
+    address = {12'd0, DIRECTED_BASE[51:15], asid, 3'b000};
+    if (!memory.exists(address)) begin
+      memory[address] = {12'd0, next_table, 11'd0, 1'b1};
+      next_table++;
+    end
+    origin = memory[address][51:12];
+    for (int level = 5; level >= 2; level--) begin
+      address = {12'd0, origin, va[12 + 9 * (level - 1) +: 9], 3'b000};
+      if (!memory.exists(address)) begin
+        memory[address] = {12'd0, next_table, 10'd0, 2'b01};
+        next_table++;
+      end
+      origin = memory[address][51:12];
+    end
+    address = {12'd0, origin, va[20:12], 3'b000};
+    memory[address] = {12'd0, frame, 2'd0, attr, 2'b11};
+    return address;
+  endfunction
+
+  task automatic send(input int port, input logic [63:0] va, input logic [11:0] asid, input logic [1:0] status,
+                      input logic [39:0] frame, input logic [7:0] attr, input logic [15:0] flags, input int id = -1);
+    request_t request;
+    request.va = va;
+    request.asid = asid;
+    request.id = (id >= 0) ? 4'(id) : 4'd0;
+    request.status = status;
+    request.frame = frame;
+    request.alternate = frame;
+    request.attr = attr;
+    request.flags = flags | ((id >= 0) ? 16'(1 << REQUEST_USE_ID) : 16'd0);
+    request.l2_min = 0;
+    request.l2_max = 0;
+    request.l2_start = l2_requests;
+    request.answered = 0;
+    request.source = pc;
+    outstanding++;
+    if (port == 0) begin
+      queue_i.push_back(request);
+    end else begin
+      queue_d.push_back(request);
+    end
+  endtask
+
+  task automatic write_register(input logic [11:0] offset, input logic [31:0] data, input bit claimed = 0);
+    command_t write;
+    write = '0;
+    write.a = 64'(offset);
+    write.b = 64'(data);
+    apb_write_command(write, claimed);
+  endtask
+
+  task automatic expect_register(input logic [11:0] offset, input logic [31:0] value, input string what);
+    logic [31:0] read_data;
+    bit error;
+    apb_access(0, offset, 32'd0, read_data, error);
+    if (error || read_data != value) begin
+      fail($sformatf("%s: offset %h reads %h, the specification gives %h", what, offset, read_data, value));
+    end
+  endtask
+
+  task automatic wait_open();
+    logic [31:0] read_data;
+    bit error;
+    int tries = 0;
+    do begin
+      apb_access(0, REGISTER_STATUS, 32'd0, read_data, error);
+      tries++;
+      if (tries > 400) begin
+        fail($sformatf("STATUS still %h, the block never opened", read_data));
+        return;
+      end
+    end while (read_data[2:0] != 3'b101);
+  endtask
+
+  task automatic wait_outstanding(input int count, input int limit);
+    int waited = 0;
+    while (outstanding > count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d requests still open after %0d cycles, %0d expected", outstanding, waited, count));
+        return;
+      end
+    end
+  endtask
+
+  // The core reset reloads the base and the enables from the APB copy and clears the log, the counters and any
+  // injection that the stream left armed.
+  task automatic directed_setup(input logic [31:0] enables);
+    wait_sync(20000);
+    watchdog_limit = cycle + 40000;
+    memory.delete();
+    continues.delete();
+    hold_latency.delete();
+    corrupt_lanes.delete();
+    l2_latency_min = 1;
+    l2_latency_max = 2;
+    l2_random_ready = 0;
+    l2_random_corrupt = 0;
+    corrupt_count = 0;
+    errors_allowed = 0;
+    next_table = 40'h0E_7AB0_0000;
+    write_register(REGISTER_DIR_BASE_LOW, DIRECTED_BASE[31:0]);
+    write_register(REGISTER_DIR_BASE_HIGH, {12'd0, DIRECTED_BASE[51:32]});
+    write_register(REGISTER_CHECK_ENABLE, enables);
+    pulse_reset(1, 0, 64'(400) << 16);
+    wait_open();
+  endtask
+
+  // Ways 0 and 1 of set 3C hold double-bit errors and the last install wrote way 0 of set 3D. Page P misses in
+  // set 3C with walk slots 0 to 4 busy, so its walk takes slot 5 with both ways marked uncorrectable, and the I
+  // port joins it. A join changes no mark, so P must replace way 0 and leave B's word uncorrectable in way 1.
+  task automatic directed_join_marks();
+    logic [11:0] asid;
+    logic [63:0] va_a;
+    logic [63:0] va_b;
+    logic [63:0] va_c;
+    logic [63:0] va_p;
+    logic [63:0] va_h[5];
+    logic [63:0] leaf_b;
+    logic [63:0] leaf_p;
+    logic [63:0] leaf_h[5];
+    logic [39:0] frame_h[5];
+
+    $display("directed case join_marks");
+    directed_setup(32'h7FF);
+    asid = 12'h2A5;
+    va_a = directed_va(5, 1, 8'h3C, 12'h010);
+    va_b = directed_va(5, 2, 8'h3C, 12'h020);
+    va_c = directed_va(5, 3, 8'h3D, 12'h030);
+    va_p = directed_va(5, 4, 8'h3C, 12'h040);
+    void'(map_page(asid, va_a, 40'h51_2345_6789, 8'h1B));
+    leaf_b = map_page(asid, va_b, 40'h62_3456_789A, 8'h2C);
+    void'(map_page(asid, va_c, 40'h73_4567_89AB, 8'h3D));
+    leaf_p = map_page(asid, va_p, 40'h84_5678_9ABC, 8'h4E);
+    for (int i = 0; i < 5; i++) begin
+      va_h[i] = directed_va(6, 1 + i, 8'h50 + 8'(i), 12'h050);
+      frame_h[i] = 40'h95_0000_0000 + 40'(i << 12);
+      leaf_h[i] = map_page(asid, va_h[i], frame_h[i], 8'h5F);
+    end
+
+    // A and B walk together into the empty set, each install armed with TLB_DOUBLE
+    write_register(REGISTER_INJECT, 32'(1 << 1));
+    hold_latency[leaf_b] = 400;
+    send(1, va_a, asid, STATUS_DONE, 40'h51_2345_6789, 8'h1B, MISS_FLAGS);
+    send(0, va_b, asid, STATUS_DONE, 40'h62_3456_789A, 8'h2C, MISS_FLAGS);
+    wait_outstanding(1, 2000);
+    expect_register(REGISTER_INJECT, 32'd0, "TLB_DOUBLE still armed after the install of A");
+    write_register(REGISTER_INJECT, 32'(1 << 1));
+    wait_sync(2000);
+    expect_register(REGISTER_INJECT, 32'd0, "TLB_DOUBLE still armed after the install of B");
+
+    // C into way 0 of its empty set, the last install before P
+    send(1, va_c, asid, STATUS_DONE, 40'h73_4567_89AB, 8'h3D, MISS_FLAGS);
+    wait_sync(2000);
+
+    // walk slots 0 to 4 held at their leaves
+    for (int i = 0; i < 5; i++) begin
+      hold_latency[leaf_h[i]] = 700;
+      send(0, va_h[i], asid, STATUS_DONE, frame_h[i], 8'h5F, MISS_FLAGS);
+    end
+    repeat (30) @(posedge clk);
+
+    // P allocates slot 5 from the D port and the I port joins
+    hold_latency[leaf_p] = 200;
+    clear_answers();
+    watch_answers = 1;
+    send(1, va_p, asid, STATUS_DONE, 40'h84_5678_9ABC, 8'h4E, MISS_FLAGS, 9);
+    repeat (12) @(posedge clk);
+    send(0, va_p, asid, STATUS_DONE, 40'h84_5678_9ABC, 8'h4E, MISS_FLAGS, 9);
+    wait_sync(3000);
+    watch_answers = 0;
+    if (!fetch_slot.exists(leaf_p) || fetch_slot[leaf_p] != 5) begin
+      fail("the leaf of P was not fetched by walk slot 5");
+    end
+    if (first_cycle[0][9] < 0 || first_cycle[0][9] != first_cycle[1][9]) begin
+      fail($sformatf("P answered on the I port in cycle %0d and on the D port in cycle %0d, one completion answers both",
+                     first_cycle[0][9], first_cycle[1][9]));
+    end
+
+    // a hit on P reports way 1 of set 3C as the lowest uncorrectable way
+    write_register(REGISTER_ERROR_LOG, 32'd0);
+    write_register(REGISTER_UNCORRECTABLE_COUNT, 32'd0);
+    send(1, va_p, asid, STATUS_DONE, 40'h84_5678_9ABC, 8'h4E, 16'(1 << REQUEST_HIT));
+    wait_sync(200);
+    expect_register(REGISTER_ERROR_LOG, 32'h8201_003C, "log after a hit on P beside B's uncorrectable way");
+    expect_register(REGISTER_UNCORRECTABLE_COUNT, 32'd1, "uncorrectable count after a hit on P");
+    expect_register(REGISTER_ERROR_ADDRESS, va_p[43:12], "error address after a hit on P");
+  endtask
+
+  // Six D-port walks end together and are installed one at a time, and a purge is started a further pclk cycle
+  // later in each trial. Their leaves carry a wrong data parity bit 2, the lane of frame bits 11 to 4, with
+  // CHECK_L2_PARITY off. A walk busy at the acceptance is purged, so a first answer after the ports reopen must be
+  // retry, even for a walk that had ended done with its frame before the acceptance and waited for the install unit.
+  task automatic directed_purged_completion();
+    localparam int PAGES = 6;
+    localparam int TRIALS = 10;
+    logic [11:0] asid;
+    logic [63:0] va[PAGES];
+    logic [63:0] leaf[PAGES];
+    int waited_done = 0;
+
+    $display("directed case purged_completion");
+    directed_setup(32'h7FF & ~32'(1 << 6));
+    asid = 12'h1C7;
+    for (int i = 0; i < PAGES; i++) begin
+      va[i] = directed_va(9, 1 + i, 8'h20 + 8'(i), 12'h0A8);
+      leaf[i] = map_page(asid, va[i], 40'hA6_0000_0F00 + 40'(i << 16), 8'h6A);
+      corrupt_lanes[leaf[i]] = 8'h04;
+    end
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      automatic int delay = trial;
+
+      // an empty TLB and walk cache
+      write_register(REGISTER_COMMAND, 32'd1);
+      wait_open();
+      response_cycle.delete();
+      clear_answers();
+      arm_events('1);
+      watch_answers = 1;
+
+      for (int i = 0; i < PAGES; i++) begin
+        send(1, va[i], asid, STATUS_ERROR, '0, '0, MISS_FLAGS, i);
+      end
+      while (apb_busy) begin
+        @(posedge pclk);
+      end
+      apb_busy = 1;
+      @(posedge pclk);
+      fork
+        begin
+          repeat (delay) @(posedge pclk);
+          write_register(REGISTER_COMMAND, 32'd1, 1);
+        end
+      join_none
+      wait_sync(4000);
+      while (apb_busy) begin
+        @(posedge clk);
+      end
+      wait_open();
+      watch_answers = 0;
+
+      if (event_cycle[EVENT_CLOSE] < 0 || event_cycle[EVENT_REOPEN] < 0) begin
+        fail($sformatf("purge of trial %0d never closed and reopened the ports", trial));
+        continue;
+      end
+      for (int i = 0; i < PAGES; i++) begin
+        if (first_cycle[1][i] > event_cycle[EVENT_REOPEN]) begin
+          if (first_status[1][i] != STATUS_RETRY) begin
+            fail($sformatf("trial %0d: dtlb id %0d va %h first answered status %0d after the ports reopened", trial, i,
+                           va[i], first_status[1][i]));
+          end else if (response_cycle.exists(leaf[i]) && response_cycle[leaf[i]] + 8 <= event_cycle[EVENT_CLOSE]) begin
+            waited_done++;
+          end
+        end
+      end
+      $display("trial %0d: ports closed at %0d, reopened at %0d, %0d walks ended done before the purge so far", trial,
+               event_cycle[EVENT_CLOSE], event_cycle[EVENT_REOPEN], waited_done);
+    end
+    events_armed = 0;
+
+    if (waited_done == 0) begin
+      fail("no walk ended before the purge and completed after the ports reopened");
+    end
+  endtask
+
   initial begin
     logic [31:0] read_data;
     bit error;
@@ -935,6 +1253,13 @@ module pickaxe_tb;
         default: fail($sformatf("unknown opcode %0d at command %0d", command.opcode, pc));
       endcase
       pc++;
+    end
+
+    if (test_name == "errors") begin
+      directed_join_marks();
+    end
+    if (test_name == "purge") begin
+      directed_purged_completion();
     end
 
     repeat (20) @(posedge clk);

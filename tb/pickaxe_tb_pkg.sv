@@ -179,6 +179,9 @@ package pickaxe_tb_pkg;
   int corrupt_count = 0;
   bit corrupt_with_err = 0;
   int spurious_id = -1;
+  logic [7:0] corrupt_lanes[logic [63:0]];
+  longint response_cycle[logic [63:0]];
+  int fetch_slot[logic [63:0]];
   logic [63:0] watch_address = '1;
   bit watch_seen = 0;
 
