@@ -11,41 +11,134 @@ specification.
 Hand-off views
 --------------
 
-The views are built from the repository by ``make views``, a target that the
-flow adds, with the ``WALK_SLOTS`` value that the ID register reports.
-None has been built yet.
+The views are built from the repository by ``make views``, with the
+``WALK_SLOTS`` value that the ID register reports. The target takes the final
+database, stream and netlist of the flow, writes the views into
+``build/views`` and reads each of them back in the tool that consumes it. The
+views are built, not kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 36 64
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - The routed block with the arrays and the sensor as placed macros.
-   * - LEF abstract
-     - Outline, pins on M4 to M7, obstructions on M1 to M7, power pins on M8
-       and M9 including ``VDD_SNS``.
-   * - Liberty
-     - Timing models at SS, TT and FF, extracted from the routed block.
-   * - netlist
-     - The final Verilog netlist, walkers as separate instances.
-   * - SPEF
-     - Parasitics of the routed block.
-   * - SDC
-     - One constraint file for each mode, ``func`` and ``shift``.
+   * - ``pickaxe_mmu.gds``
+     - The routed block as the flow streamed it. The arrays and the sensor are
+       placed cells without layout, which the chip's stream replaces by their
+       own layouts of the same names.
+   * - ``pickaxe_mmu.lef``
+     - Abstract with the outline, the signal pins on M5 and M7 at their routed
+       positions on the north and south edges, and the ``VDD``, ``VSS`` and
+       ``VDD_SNS`` straps on M9 as pins. Obstructions cover M1 to M8 over the
+       block. M9 holds nothing but the supply pins.
+   * - ``pickaxe_mmu_SS.lib``, ``pickaxe_mmu_TT.lib``, ``pickaxe_mmu_FF.lib``
+     - Timing models of the routed block, one for each corner.
+   * - ``pickaxe_mmu.v``
+     - The final netlist, one flat module without supply ports. The walkers'
+       cells keep the prefixes ``u_walk.u_walker_a/`` and
+       ``u_walk.u_walker_b/``.
+   * - ``pickaxe_mmu_SS.spef``, ``pickaxe_mmu_TT.spef``,
+       ``pickaxe_mmu_FF.spef``
+     - Parasitics of the routed block, extracted for each corner.
+   * - ``pickaxe_mmu_func.sdc``, ``pickaxe_mmu_shift.sdc``
+     - The constraints of the two modes as signed off.
+   * - ``td_sensor.lef``, ``td_sensor_ss.lib``, ``td_sensor_tt.lib``,
+       ``td_sensor_ff.lib``, ``td_sensor_model.sv``,
+       ``td_sensor_stimulus.sv``, ``td_sensor_stub.v``
+     - The sensor's views.
+   * - ``fakeram_256x64_model.sv``, ``fakeram7_128x64_model.sv``
+     - Behavioural models of the arrays, whose LEF and Liberty come with the
+       kit.
 
-The array timing inside the Liberty views rests on the fakeram models, which
-exist only at the typical corner, so the SS and FF views are estimates for the
-array paths.
+Each timing model is written by OpenSTA's ``write_timing_model`` in a session
+of its own, from the final database with parasitics extracted for that corner
+and with the ``func`` constraints. Two kinds of line in those constraints are
+left out for the models. The driving cell on the clock ports would be counted
+into every arc, and the top brings its own drivers. The case analysis on
+``scan_en`` would leave that port without arcs.
+
+Every input has a setup and a hold arc against ``clk`` or ``pclk``, every
+output has an arc from its clock with a table over the load, and every pin
+has its capacitance. ``rst_n`` and ``presetn`` have a setup arc only, because
+the constraints exempt them from hold at their reset synchronizers, and each
+has a combinational arc to the ready outputs that it clears. The 16 outputs
+that the netlist ties low have no arc. ``clk`` and ``pclk`` carry the shortest
+and the longest insertion delay of their trees. The cell's area is the
+block's outline, and its supplies are pg_pins.
+
+The models hold neither the on-chip derates nor the clock uncertainty of the
+block's constraints, which ``write_timing_model`` sets aside. A top that
+times the block through them adds its own. With ideal clocks at the top,
+OpenSTA takes the block's insertion delay out of its arcs by the clock pins'
+insertion arcs. Once the top's clocks are propagated, the arcs count as they
+stand.
+
+The clock-to-output tables hold the latest arrival at each output, and
+OpenSTA reads them for hold at the top as well. The earliest arrival comes
+sooner by the spread of the clock tree and of the paths to that output, so a
+top's hold checks on the block's outputs need a margin for it.
+
+The array timing inside the models rests on the fakeram models, which exist
+only at the typical corner, so the SS and FF models are estimates for every
+arc that passes through an array. The block's own sign-off doubles the
+derate of these arcs for that reason, and the models carry no derate at all.
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+parasitics under the names of sign-off's corners. The constraint files name
+leaf pins inside the block. They take the port budgets from the mean clock
+arrival at the block's registers, through the procedure ``at_mean_arrival``
+of the sign-off environment, which they source from ``/opt/signoff/sdc.tcl``,
+and they propagate the clocks when ``::clock_tree_built`` is set to 1.
 
 The sensor views travel with the block because the block's netlist and GDS
 instantiate ``td_sensor`` as a black box. They are a LEF abstract of the
 12 x 12 um macro, Liberty models at SS, TT and FF written from the sensor's
 data (60 ps setup and 20 ps hold at its inputs, outputs valid 250 ps after
 the clock, 1 fF per pin), a behavioural model for simulation, and an empty
-stub with the same pins for tools that need the cell defined. The behavioural
-model reads its readings from the bench-side package ``td_sensor_stimulus``.
+stub with the same pins for tools that need the cell defined. The stub is
+written from the sensor's Liberty. The behavioural model reads its readings
+from the bench-side package ``td_sensor_stimulus``, which comes with it. The
+three Liberty models carry one set of figures.
+
+``make views`` ends with the read-back checks below, and ``make views-check``
+runs them alone. ``make views-check-broken`` breaks one view at a time in a
+copy under ``build/views_broken`` and shows that its check fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - view
+     - read by
+     - check
+   * - GDS
+     - KLayout
+     - One top cell ``pickaxe_mmu`` with the abstract's outline, as many
+       placements of each array and of the sensor as the netlist has
+       instances, and layout in every other cell.
+   * - LEF and Liberty
+     - OpenROAD, both macros in an empty design
+     - Signal pins on M4 to M7 reaching the outline, supply pins on M8 or M9,
+       and obstructions on M1 to M8. At each corner the Liberty has the
+       abstract's signal pins with their directions, a capacitance and the
+       arcs above. The sensor's abstract and Liberty have the same pins.
+   * - Liberty
+     - OpenSTA
+     - At each corner, on a wrapper with ideal ports, the setup and hold of
+       ``itlb_req_valid`` and ``apb_psel`` and the clock-to-output delay of
+       ``itlb_rsp_valid`` and ``apb_pslverr`` equal the Liberty's numbers, in
+       the picoseconds and femtofarads of the constraints.
+   * - netlist
+     - Yosys, Verilator
+     - Yosys links it with the cells' Liberty, the array models and the
+       sensor's stub. Verilator reads it with the array models and the
+       sensor's behavioural model.
+   * - SPEF and SDC
+     - OpenSTA
+     - With the netlist, every driver that has a load is annotated at each
+       corner. ``func`` at SS and FF and ``shift`` at TT read without a
+       message, define ``clk`` and ``pclk`` and time ``itlb_req_valid``.
 
 Sensor supply
 -------------

@@ -1,0 +1,75 @@
+# The final database by default. Another results folder can be given for a trial.
+VIEWS_SOURCE ?= $(FLOW_RESULTS)
+VIEWS_DIR = build/views
+VIEWS_CORNERS = SS TT FF
+VIEWS_THREADS ?= 4
+
+VIEWS_KIT = $(FLOW_HOME)/platforms/asap7
+
+VIEWS_BLOCK = pickaxe_mmu.gds pickaxe_mmu.lef pickaxe_mmu.v pickaxe_mmu_func.sdc pickaxe_mmu_shift.sdc \
+	$(foreach corner,$(VIEWS_CORNERS),pickaxe_mmu_$(corner).lib pickaxe_mmu_$(corner).spef)
+VIEWS_SENSOR = td_sensor.lef td_sensor_ss.lib td_sensor_tt.lib td_sensor_ff.lib \
+	td_sensor_model.sv td_sensor_stimulus.sv td_sensor_stub.v
+VIEWS_ARRAYS = fakeram_256x64_model.sv fakeram7_128x64_model.sv
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,$(VIEWS_BLOCK) $(VIEWS_SENSOR) $(VIEWS_ARRAYS))
+
+# Cell and macro Liberty of each corner, as the flow reads them. The arrays have only a typical view.
+VIEWS_LIBS_SS = $$(SLOW_LIB_FILES)
+VIEWS_LIBS_FF = $$(FAST_LIB_FILES)
+VIEWS_LIBS_TT = $$(TC_NLDM_LIB_FILES) $(VIEWS_KIT)/lib/NLDM/fakeram_256x64.lib \
+	$(VIEWS_KIT)/lib/NLDM/fakeram7_128x64.lib $(CURDIR)/views/td_sensor_tt.lib
+
+.PHONY: views views-check views-check-broken
+
+views: $(VIEW_FILES)
+	FLOW_HOME=$(FLOW_HOME) bash scripts/check_views.sh $(VIEWS_DIR)
+
+views-check:
+	FLOW_HOME=$(FLOW_HOME) bash scripts/check_views.sh $(VIEWS_DIR)
+
+# each read-back check on a copy of the views with one of them broken
+views-check-broken:
+	FLOW_HOME=$(FLOW_HOME) bash scripts/check_views_broken.sh $(VIEWS_DIR) build/views_broken
+
+# stream, netlist and constraints as built and signed off
+$(VIEWS_DIR)/pickaxe_mmu.gds: $(VIEWS_SOURCE)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/pickaxe_mmu.v: $(VIEWS_SOURCE)/6_final.gds
+	mkdir -p $(@D)
+	cp $(VIEWS_SOURCE)/6_final.v $@
+
+$(VIEWS_DIR)/pickaxe_mmu_%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# abstract
+$(VIEWS_DIR)/pickaxe_mmu.lef: $(VIEWS_SOURCE)/6_final.gds flow/views_abstract.tcl
+	mkdir -p $(@D)
+	VIEWS_ODB=$(VIEWS_SOURCE)/6_final.odb VIEWS_LEF=$@ openroad -no_init -no_splash -threads 1 -exit flow/views_abstract.tcl
+
+# parasitics and timing model, one corner a session
+$(VIEWS_DIR)/pickaxe_mmu_%.lib $(VIEWS_DIR)/pickaxe_mmu_%.spef: $(VIEWS_SOURCE)/6_final.gds constraints/func.sdc flow/views_timing.tcl
+	mkdir -p $(@D)
+	$(FLOW_ORFS) NUM_CORES=$(VIEWS_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_$* \
+	  CORNERS=$* $*_LIB_FILES='$(VIEWS_LIBS_$*)' VIEWS_ODB=$(abspath $(VIEWS_SOURCE))/6_final.odb \
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(CURDIR)/constraints/func.sdc
+
+# sensor and array views, which the block's netlist and GDS instantiate
+$(VIEWS_DIR)/td_sensor%: views/td_sensor%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/td_sensor_stimulus.sv: tb/td_sensor_stimulus.sv
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/fakeram%_model.sv: views/fakeram%_model.sv
+	mkdir -p $(@D)
+	cp $< $@
+
+# the sensor's pins from its Liberty, and nothing else
+$(VIEWS_DIR)/td_sensor_stub.v: views/td_sensor_tt.lib
+	mkdir -p $(@D)
+	yosys -q -p 'read_liberty -lib $<; write_verilog -noattr -blackboxes $@'
