@@ -54,7 +54,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/drop_sensor_halo.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/power_grid.tcl
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/sensor_supply.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/grid_joins.tcl
 
 # placement
 export GPL_TIMING_DRIVEN = 1
