@@ -34,17 +34,24 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 
 source /opt/signoff/sdc.tcl
 
+# The flow's repair stages set a port hold margin, because a port's hold rests on its register's
+# clock arrival against the mean, which moves from the built tree to the extracted wires. Sign-off
+# reads the file without it.
+if {![info exists ::port_hold_margin]} {
+  set ::port_hold_margin 0
+}
+
 proc port_budget {clock budget patterns} {
   set outside [at_mean_arrival $clock]
   set inputs [get_ports $patterns -filter "direction == input"]
   set outputs [get_ports $patterns -filter "direction == output"]
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $budget $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min [expr {-$::port_hold_margin}] $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $budget $outputs
-    set_output_delay {*}$outside -min 0 $outputs
+    set_output_delay {*}$outside -min $::port_hold_margin $outputs
   }
 }
 

@@ -19,9 +19,31 @@ proc clock_source {net} {
   return {}
 }
 
+# The tree builder moves each clock gate to the middle of its registers, and a gate tap stands
+# where the trunk expected them. The miss entries' gates landed up to 35 um from their tap, with
+# 90 ps of slew at their clock pins, so each gate tap is moved to the middle of its gates.
+foreach tap [$block getInsts] {
+  if {![string match clock_tap_gates_* [$tap getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $tap setPlacementStatus PLACED
+  $tap setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
 # Each array's clock pin (25 fF) loads a leaf like fifty flops, which made the first trial
 # clock the arrays about 110 ps after their registers. Each array gets a leaf buffer of its own
-# instead, fed from the net above the leaf of the nearest register.
+# instead, beside its clock pin, fed from the net above the leaf of the nearest register.
+# Feeding it from higher up the tree clocked the arrays no earlier, because of the longer wire,
+# and the load unbalanced the branches above, which took about 700 more hold buffers.
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach entry $::array_clock_pins {
   lassign $entry array root
@@ -55,7 +77,12 @@ foreach entry $::array_clock_pins {
   }
   set name [string map {. _ / _ \\ {} [ _ ] _} [$array getName]]
   set buffer [odb::dbInst_create $block $clock_buffer "clock_buffer_$name"]
-  $buffer setLocation [expr {[$box xMin] - 4 * [$block getDbUnitsPerMicron]}] [$box yMin]
+  set units [$block getDbUnitsPerMicron]
+  if {[$box xMax] >= [[$array getBBox] xMax] - $units} {
+    $buffer setLocation [expr {[$box xMax] + $units}] [expr {[$box yMin] - 2 * $units}]
+  } else {
+    $buffer setLocation [expr {[$box xMin] - [[$buffer getMaster] getWidth] - $units}] [expr {[$box yMin] - 2 * $units}]
+  }
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "clock_$name"]
   $net setSigType CLOCK
@@ -66,13 +93,19 @@ foreach entry $::array_clock_pins {
 }
 global_connect
 
-# port budgets from the built tree
+# Port budgets from the built tree. After a repair to 15 ps of hold margin, the first routed block
+# missed hold on a scan input by 1.5 ps once extracted, so port paths are repaired with 20 ps more
+# margin than the rest. The constraints written after this stage carry it through global routing.
 set ::clock_tree_built 1
+set ::port_hold_margin 20
 source $::env(FLOW_CONSTRAINTS)
 
 # The functional constraints hold scan_en low, which would leave the scan paths without hold
 # repair. It is left free here so that those paths are repaired as well.
 unset_case_analysis [get_ports scan_en]
+
+# scan chains in the order of the built tree
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # With its case analysis gone, scan_en is a net of 6,638 pins that no stage has buffered yet.
 # Global routing's repair would buffer it with an incremental route after every buffer, which

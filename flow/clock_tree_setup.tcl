@@ -17,3 +17,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 921 "[llength $::array_clock_pins] array clock pins taken off the tree"
+
+# clk trunk from the north pin to taps at the slice feet and across the south band
+source [file join [file dirname [info script]] clock_trunk.tcl]

@@ -57,13 +57,13 @@ $(FLOW_KEYS)/synth.key: FORCE
 	@$(FLOW_KEY) synth $@ -- $(FLOW_ORFS) -s
 
 $(FLOW_KEYS)/floorplan.key: FORCE
-	@$(FLOW_KEY) floorplan $@ flow/scan_flops.tcl $(FLOW_CORNER_SETTINGS) FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_CELL_GROWTH -- $(FLOW_ORFS) -s
+	@$(FLOW_KEY) floorplan $@ flow/scan_flops.tcl flow/sensor_supply.tcl flow/array_straps.tcl $(FLOW_CORNER_SETTINGS) FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_CELL_GROWTH -- $(FLOW_ORFS) -s
 
 $(FLOW_KEYS)/place.key: FORCE
 	@$(FLOW_KEY) place $@ $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
 
 $(FLOW_KEYS)/cts.key: FORCE
-	@$(FLOW_KEY) cts $@ flow/scan_chains.tcl FLOW_CONSTRAINTS $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
+	@$(FLOW_KEY) cts $@ flow/scan_chains.tcl flow/clock_trunk.tcl flow/scan_order.tcl FLOW_CONSTRAINTS $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
 
 $(FLOW_KEYS)/grt.key: FORCE
 	@$(FLOW_KEY) grt $@ MIN_CLK_ROUTING_LAYER $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) -s
