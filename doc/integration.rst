@@ -42,7 +42,8 @@ views are built, not kept in the repository.
        ``pickaxe_mmu_FF.spef``
      - Parasitics of the routed block, extracted for each corner.
    * - ``pickaxe_mmu_func.sdc``, ``pickaxe_mmu_shift.sdc``
-     - The constraints of the two modes as signed off.
+     - The constraints of the two modes as signed off, written out whole by
+       OpenSTA. They source nothing and need no variable.
    * - ``td_sensor.lef``, ``td_sensor_ss.lib``, ``td_sensor_tt.lib``,
        ``td_sensor_ff.lib``, ``td_sensor_model.sv``,
        ``td_sensor_stimulus.sv``, ``td_sensor_stub.v``
@@ -85,11 +86,23 @@ arc that passes through an array. The block's own sign-off doubles the
 derate of these arcs for that reason, and the models carry no derate at all.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
-parasitics under the names of sign-off's corners. The constraint files name
-leaf pins inside the block. They take the port budgets from the mean clock
-arrival at the block's registers, through the procedure ``at_mean_arrival``
-of the sign-off environment, which they source from ``/opt/signoff/sdc.tcl``,
-and they propagate the clocks when ``::clock_tree_built`` is set to 1.
+parasitics under the names of sign-off's corners.
+
+Each constraint file is written by OpenSTA's ``write_sdc`` in a session of its
+own, on the final database with the TT parasitics. The session reads the
+mode's constraints as sign-off reads them, with the clock tree built, and
+writes what the timer holds. Every clock, case analysis, derate, exception,
+driving cell and load is kept, with one line for each port. A port budget
+counts from the mean clock arrival at the block's registers, and the written
+port delays name the clock pin of the register nearest that mean on the TT
+tree as their reference pin. A reader times that pin's latency at its own
+corner. Sign-off reads the constraints at each corner anew and picks the
+register nearest that corner's mean. At SS and FF that register lies up to 3
+ps from this one, and the port slacks differ by as much. The files give times
+in picoseconds and capacitances in femtofarads, the units of the kit's
+Liberty, and carry no ``set_units`` line, so the kit's Liberty must be read
+first. The derates on the arrays and the sensor name their cells in any
+library, so one file serves every corner.
 
 The sensor views travel with the block because the block's netlist and GDS
 instantiate ``td_sensor`` as a black box. They are a LEF abstract of the
@@ -137,8 +150,11 @@ copy under ``build/views_broken`` and shows that its check fails.
    * - SPEF and SDC
      - OpenSTA
      - With the netlist, every driver that has a load is annotated at each
-       corner. ``func`` at SS and FF and ``shift`` at TT read without a
-       message, define ``clk`` and ``pclk`` and time ``itlb_req_valid``.
+       corner. ``func`` at SS and FF and ``shift`` at TT read with
+       ``read_sdc`` in a session where ``source`` fails, without a message.
+       They define ``clk`` and ``pclk`` as propagated clocks, hold
+       ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, and time
+       ``itlb_req_valid``.
 
 Sensor supply
 -------------
@@ -208,7 +224,10 @@ Scan
 ``scan_en`` selects shift in every scan flop and opens every clock gate.
 ``scan_in[7:0]`` and ``scan_out[7:0]`` are the eight ``clk`` chains and
 ``scan_in[8]`` and ``scan_out[8]`` the ``pclk`` chain. The chains are stitched
-in placement order. In mode ``func`` the chip holds ``scan_en`` low.
+by placement and stitched again in the order of the built clock tree, so the
+order of the flops on a chain is set by the layout and is published only in
+the netlist. Each ``clk`` chain holds 794 or 795 flops and the ``pclk`` chain
+240. In mode ``func`` the chip holds ``scan_en`` low.
 
 IR drop
 -------

@@ -31,7 +31,7 @@ views-check:
 views-check-broken:
 	FLOW_HOME=$(FLOW_HOME) bash scripts/check_views_broken.sh $(VIEWS_DIR) build/views_broken
 
-# stream, netlist and constraints as built and signed off
+# stream and netlist as built and signed off
 $(VIEWS_DIR)/pickaxe_mmu.gds: $(VIEWS_SOURCE)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
@@ -39,10 +39,6 @@ $(VIEWS_DIR)/pickaxe_mmu.gds: $(VIEWS_SOURCE)/6_final.gds
 $(VIEWS_DIR)/pickaxe_mmu.v: $(VIEWS_SOURCE)/6_final.gds
 	mkdir -p $(@D)
 	cp $(VIEWS_SOURCE)/6_final.v $@
-
-$(VIEWS_DIR)/pickaxe_mmu_%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
 
 # abstract
 $(VIEWS_DIR)/pickaxe_mmu.lef: $(VIEWS_SOURCE)/6_final.gds flow/views_abstract.tcl
@@ -55,6 +51,13 @@ $(VIEWS_DIR)/pickaxe_mmu_%.lib $(VIEWS_DIR)/pickaxe_mmu_%.spef: $(VIEWS_SOURCE)/
 	$(FLOW_ORFS) NUM_CORES=$(VIEWS_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=$* $*_LIB_FILES='$(VIEWS_LIBS_$*)' VIEWS_ODB=$(abspath $(VIEWS_SOURCE))/6_final.odb \
 	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(CURDIR)/constraints/func.sdc
+
+# Each mode's constraints as sign-off reads them, written out whole so that they source nothing.
+# The port delays count from the register nearest the mean arrival of the typical corner's tree.
+$(VIEWS_DIR)/pickaxe_mmu_%.sdc: constraints/%.sdc flow/views_constraints.tcl $(VIEWS_DIR)/pickaxe_mmu_TT.spef
+	$(FLOW_ORFS) NUM_CORES=$(VIEWS_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/views_constraints.tcl RUN_LOG_NAME_STEM=views_$* \
+	  CORNERS=TT TT_LIB_FILES='$(VIEWS_LIBS_TT)' VIEWS_ODB=$(abspath $(VIEWS_SOURCE))/6_final.odb \
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_MODE=$* VIEWS_CONSTRAINTS=$(CURDIR)/$<
 
 # sensor and array views, which the block's netlist and GDS instantiate
 $(VIEWS_DIR)/td_sensor%: views/td_sensor%

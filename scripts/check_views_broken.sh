@@ -57,5 +57,6 @@ broken liberty_in_nanoseconds model pickaxe_mmu_SS.lib sed -E 's/(time_unit *: *
 broken sensor_lef_without_start abstract td_sensor.lef sed '/^  PIN start/,/^  END start/d'
 broken stub_without_start netlist td_sensor_stub.v sed 's/clk, start, valid/clk, valid/; /start;/d'
 broken spef_without_net parasitics pickaxe_mmu_SS.spef drop_first_net
-broken sdc_unknown_port parasitics pickaxe_mmu_func.sdc sed 's/\[get_ports clk\]/[get_ports clock]/'
+broken sdc_unknown_port parasitics pickaxe_mmu_func.sdc sed 's/\[get_ports {clk}\]/[get_ports {clock}]/'
+broken sdc_with_source parasitics pickaxe_mmu_func.sdc sed '1i source /opt/signoff/sdc.tcl'
 exit $status

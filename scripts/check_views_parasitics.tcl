@@ -40,11 +40,15 @@ if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] 
   fail "$partial drivers with partial parasitics in pickaxe_mmu_$corner.spef"
 }
 
-# the mode's constraints, read as sign-off reads them, without a message
-set ::clock_tree_built 1
+# The mode's constraints stand alone. Nothing that they could source is at hand, and none of the
+# flow's variables is set.
+rename source source_file
+proc source {args} { error "sources [lindex $args end]" }
 sta::redirect_string_begin
-set error [catch {source $views/pickaxe_mmu_$mode.sdc} message]
+set error [catch {read_sdc $views/pickaxe_mmu_$mode.sdc} message]
 set messages [sta::redirect_string_end]
+rename source {}
+rename source_file source
 if {$error} {
   fail "pickaxe_mmu_$mode.sdc: $message"
 }
@@ -54,6 +58,14 @@ foreach line [split $messages \n] {
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 if {$clocks ne {clk pclk}} {
   fail "pickaxe_mmu_$mode.sdc gives the clocks {$clocks}, expected clk and pclk"
+}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_propagated]} { fail "pickaxe_mmu_$mode.sdc leaves [get_name $clock] ideal" }
+}
+set scan_enable [dict get {func 0 shift 1} $mode]
+set held [sta::pin_sim_logic_value [sta::find_pin scan_en]]
+if {$held ne $scan_enable} {
+  fail "pickaxe_mmu_$mode.sdc holds scan_en at '$held', expected $scan_enable"
 }
 
 # one port path timed with all of them
@@ -66,4 +78,4 @@ if {$failures} {
   puts "parasitics $corner, $mode: $failures failures"
   exit 1
 }
-puts "parasitics $corner: every loaded driver annotated, $unloaded without a load; constraints $mode: clocks [join $clocks { and }], itlb_req_valid timed"
+puts "parasitics $corner: every loaded driver annotated, $unloaded without a load; constraints $mode: read alone, clocks [join $clocks { and }] propagated, scan_en at $scan_enable, itlb_req_valid timed"
