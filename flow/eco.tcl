@@ -1,19 +1,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Nets that the repair adds or changes are estimated from their global routes, and the others
+# keep their extracted parasitics. These are read ahead of the constraints, so that the port
+# budgets count from the extracted clock arrivals as in sign-off.
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
+}
 
 # constraints with the tree built, scan_en free so that the shift paths are held as well
 set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS)
 unset_case_analysis [get_ports scan_en]
-
-# parasitics of the routed wires, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route_drt.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc worst {side} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
@@ -21,53 +25,187 @@ proc worst {side} {
 utl::info FLW 941 [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" [worst max] [worst min]]
 report_checks -path_delay min -group_path_count 3 -fields {input_pin} -digits 1
 
-# A detailed route of the whole block again for a few changed nets rerouted every net here and
-# broke down, so the routed block is repaired by threshold swaps alone. A cell's flavours share
-# their footprint and pins, so no wire changes. Each round slows the buffers that drive a hold
-# miss's endpoint, and the buffers in front of them, by one flavour (SLVT to LVT to RVT).
-# Extraction drops the router's patches from this session's database, so the swaps are written
-# out and applied to the routed database by eco_apply.tcl.
-proc slower {name} {
-  if {[regsub {_SL$} $name {_L} next]} {
-    return $next
+# A net's pins with their cells' places and masters, to find the nets that the repair touches.
+proc connections {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
   }
-  if {[regsub {_L$} $name {_R} next]} {
-    return $next
-  }
-  return ""
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  dict set before [$net getName] [connections $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-set hold_margin 5
-set swaps 0
-set list [open $::env(RESULTS_DIR)/5_eco_swaps.txt w]
-for {set round 0} {$round < 10 && [worst min] < $hold_margin} {incr round} {
-  set changed 0
-  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    for {set depth 0} {$depth < 4} {incr depth} {
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-      if {$driver eq ""} {
-        break
-      }
-      set cell [get_cells -of_objects $driver]
-      set master [get_property $cell ref_name]
-      if {![string match BUF* $master] && ![string match HB* $master]} {
-        break
-      }
-      set target [slower $master]
-      if {$target ne "" && [get_lib_cells -quiet */$target] ne ""} {
-        replace_cell $cell [lindex [get_lib_cells */$target] 0]
-        puts $list "[get_full_name $cell] $target"
-        incr swaps
-        incr changed
-        break
-      }
-      set pin [get_pins -of_objects $cell -filter "direction == input"]
-    }
-  }
-  if {!$changed} {
-    break
+# Hold repair on the extracted wires that sign-off reads too, so its margin stays below the
+# global route's 15 ps.
+set hold_margin 10
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -verbose
+utl::info FLW 942 [format "repaired: worst setup slack %.1f ps, worst hold slack %.1f ps" [worst max] [worst min]]
+
+# Only new and resized cells move in legalisation. The others are locked, and placed again after.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-utl::info FLW 942 [format "%d threshold swaps: worst setup slack %.1f ps, worst hold slack %.1f ps" $swaps [worst max] [worst min]]
-close $list
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [connections $net]} {
+    lappend changed $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+utl::info FLW 943 "[llength $changed] nets changed by the repair"
+global_route -end_incremental
+
+# A wire's rectangles and vias, the router's patches included. The path iterator leaves the
+# patches out, so their offsets are read from the wire's raw data (opcode 14) and anchored at the
+# point and layer where the decoder meets them.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  set offsets {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+      incr index 3
+    }
+  }
+  if {[llength $offsets]} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+      } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y
+      } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+        set offsets [lassign $offsets offset]
+        lassign $offset left bottom right top
+        lappend shapes [list [$decoder getLayer] [expr {$x + $left}] [expr {$y + $bottom}] \
+          [expr {$x + $right}] [expr {$y + $top}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# The detailed router rips up and routes every regular net again, so each net that keeps its wire
+# is held for the run as a special net of fixed shapes. Its wire is detached, and its pins and
+# guides are set aside, since the router would look for access to those pins and check the
+# guides against them. The nets left regular are the changed ones and any that a move of the
+# repair undid, which also loses the net's wire. With none of these the router stops, so it
+# runs only when there is a net to route.
+set open {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open [$net getName]
+  }
+}
+utl::info FLW 944 "[llength $open] nets to route: $open"
+
+if {[llength $open]} {
+  set held {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set fixed [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+      odb::dbSBox_create $fixed {*}$shape NONE
+    }
+    $wire detach
+    set pins [$net getITerms]
+    foreach pin $pins {
+      $pin disconnect
+    }
+    set guides [lmap guide [$net getGuides] {
+      list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isJumper] [$guide isConnectedToTerm]
+    }]
+    $net clearGuides
+    $net setSpecial
+    lappend held [list $net $wire $pins $guides]
+  }
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+
+  foreach item $held {
+    lassign $item net wire pins guides
+    $net destroySWires
+    $net clearSpecial
+    foreach pin $pins {
+      $pin connect $net
+    }
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via box congested jumper connected
+      set copy [odb::dbGuide_create $net $layer $via $box $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $connected
+    }
+  }
+
+  if {$violations > 0} {
+    utl::error FLW 945 "$violations routing violations after the repair, see 5_eco_drc.rpt"
+  }
+}
+if {![design_is_routed]} {
+  utl::error FLW 946 "nets left unrouted after the repair"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# timing of the written block on its own extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+}
+utl::info FLW 947 [format "extracted after the repair: worst setup slack %.1f ps, worst hold slack %.1f ps" [worst max] [worst min]]
+report_checks -path_delay min -group_path_count 3 -fields {input_pin} -digits 1
