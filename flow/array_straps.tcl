@@ -24,6 +24,8 @@ set end_gap [expr {round(0.1 * $units)}]
 set ::join_overlap [expr {round(0.1 * $units)}]
 set ::join_reach [expr {round(9.0 * $units)}]
 set ::spacing [expr {round(0.04 * $units)}]
+set ::join_strap_height [expr {round(0.3 * $units)}]
+set ::join_strap_length [expr {round(1.0 * $units)}]
 
 proc core_straps {net layer} {
   set found {}
@@ -37,36 +39,62 @@ proc core_straps {net layer} {
   return $found
 }
 
-# A join is drawn only where the strap's steps against the core strap are either none or at least
-# the layer's 40 nm minimum feature, and no core strap of the other net comes within spacing.
+# A join runs to the nearest end of a core strap of the strap's own net. It is drawn only where
+# every shape of its own net that it meets steps by none or by at least the layer's 40 nm minimum
+# feature, and no other shape of either net stands within 40 nm of it. A first version that
+# checked the target strap alone left steps of 26 to 38 nm against stack pads on the way, which the
+# deck marks (M8.L.1).
 proc join_end {side strap_bottom strap_top array_edge own other} {
+  set target {}
   foreach core $own {
     lassign $core left bottom right top
+    if {$top - $bottom < $::join_strap_height || $right - $left < $::join_strap_length} {
+      continue
+    }
     set end [expr {$side eq "west" ? $right : $left}]
-    if {abs($end - $array_edge) > $::join_reach || $top <= $strap_bottom || $bottom >= $strap_top} {
+    set distance [expr {$side eq "west" ? $array_edge - $end : $end - $array_edge}]
+    if {$distance < 0 || $distance > $::join_reach} {
       continue
     }
-    set steps [list [expr {abs($bottom - $strap_bottom)}] [expr {abs($top - $strap_top)}]]
-    if {[lindex [lsort -real $steps] 0] > 0 && [lindex [lsort -real $steps] 0] < $::spacing} {
+    if {min($top, $strap_top) - max($bottom, $strap_bottom) < $::spacing} {
       continue
     }
-    if {[tcl::mathfunc::min $top $strap_top] - [tcl::mathfunc::max $bottom $strap_bottom] < $::spacing} {
-      continue
-    }
-    set reach [expr {$side eq "west" ? $end - $::join_overlap : $end + $::join_overlap}]
-    set clear 1
-    foreach foreign $other {
-      lassign $foreign other_left other_bottom other_right other_top
-      if {$other_top + $::spacing > $strap_bottom && $other_bottom - $::spacing < $strap_top \
-          && $other_right + $::spacing > min($reach, $array_edge) && $other_left - $::spacing < max($reach, $array_edge)} {
-        set clear 0
-      }
-    }
-    if {$clear} {
-      return $reach
+    if {$target eq {} || $distance < [lindex $target 0]} {
+      set target [list $distance $end]
     }
   }
-  return {}
+  if {$target eq {}} {
+    return {}
+  }
+  set end [lindex $target 1]
+  set reach [expr {$side eq "west" ? $end - $::join_overlap : $end + $::join_overlap}]
+  set low [expr {min($reach, $array_edge)}]
+  set high [expr {max($reach, $array_edge)}]
+
+  foreach shape $own {
+    lassign $shape left bottom right top
+    if {$right + $::spacing <= $low || $left - $::spacing >= $high || $top + $::spacing <= $strap_bottom || $bottom - $::spacing >= $strap_top} {
+      continue
+    }
+    if {$left >= $low && $right <= $high && $bottom >= $strap_bottom && $top <= $strap_top} {
+      continue
+    }
+    if {$right <= $low || $left >= $high || $top <= $strap_bottom || $bottom >= $strap_top} {
+      return {}
+    }
+    foreach step [list [expr {abs($bottom - $strap_bottom)}] [expr {abs($top - $strap_top)}]] {
+      if {$step > 0 && $step < $::spacing} {
+        return {}
+      }
+    }
+  }
+  foreach shape $other {
+    lassign $shape left bottom right top
+    if {$right + $::spacing > $low && $left - $::spacing < $high && $top + $::spacing > $strap_bottom && $bottom - $::spacing < $strap_top} {
+      return {}
+    }
+  }
+  return $reach
 }
 
 proc m9_straps {net layer} {
@@ -102,8 +130,11 @@ $params setXBottomEnclosure 0
 $params setYBottomEnclosure [expr {($strap_width - $via_height) / 2}]
 $params setXTopEnclosure [expr {(round(1.6 * $units) - $via_width) / 2}]
 $params setYTopEnclosure [expr {($strap_width - $via_height) / 2}]
-set via [odb::dbVia_create $block array_strap_via8_9]
-$via setViaParams $params
+set via [$block findVia array_strap_via8_9]
+if {$via eq "NULL"} {
+  set via [odb::dbVia_create $block array_strap_via8_9]
+  $via setViaParams $params
+}
 
 # straps and their vias, array by array
 set core [dict create]

@@ -63,8 +63,13 @@ add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch $cut_pitch -max_columns $
 # other net's via stacks, so it runs unbroken under the M9 straps of both nets. A pitch of 1.62 um,
 # three rail pairs, is the closest at which the VDD and VSS straps stay evenly spaced, each on a
 # rail of its own net, and 0.40 um leaves 50 nm to the other net's stack pads.
+# The last pair stops short of the core's top edge. A VSS strap centred on that edge was clipped
+# to half its width, and the top rail's stack pad and via then stood 11 nm proud of it, which the
+# deck marks (M8.L.1, V8.W.1).
+set core_height [expr {double([$core yMax] - [$core yMin]) / $units}]
+set mesh_pairs [expr {int(floor(($core_height - 1.08 - 0.25) / 1.62)) + 1}]
 define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width 0.40 -spacing 0.41 -pitch 1.62 -offset 0.27 -starts_with POWER -nets {VDD VSS}
+add_pdn_stripe -grid mesh -layer M8 -width 0.40 -spacing 0.41 -pitch 1.62 -offset 0.27 -starts_with POWER -number_of_straps $mesh_pairs -nets {VDD VSS}
 add_pdn_stripe -grid mesh -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS}
 add_pdn_stripe -grid mesh -layer M9 -width 1.6 -pitch 40.0 -offset $west_strap_offset -number_of_straps 1 -nets {VDD}
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $cut_pitch
