@@ -258,8 +258,10 @@ dict for {name count} $moved {
 }
 global_connect
 
-# The trunk keeps to the clock layers at double width and spacing.
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# The trunk keeps to the clock layers at double spacing. At double width its M5 wires left
+# 51 rect-only violations on M5 that detailed routing could not clear, so the width stays the
+# layer's own.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
 foreach inst [list $root $centre {*}$halves {*}$south_drivers {*}[lmap name $gate_tap_names {dict get $taps $name}]] {
   assign_ndr -ndr clock_trunk -net [[trunk_net $inst] getName]
 }

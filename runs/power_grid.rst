@@ -37,8 +37,10 @@ Joins to the channels' M8
   The core's M8 straps of a net end at the last M9 strap of that net in each
   channel, so the arrays' straps met the core's only through M9. A strap that
   lies partly across the end of a core strap of its own net within 9 um of the
-  array is drawn out to overlap it, where no strap of the other net comes
-  within 40 nm. 891 of the 3,712 strap ends are joined.
+  array is drawn out to overlap the nearest such end by 0.1 um. A join is drawn
+  only where every shape of its own net that it meets steps by none or by at
+  least 40 nm, and no other shape stands within 40 nm of it. 700 of the 3,712
+  strap ends are joined.
 
 Wider core M8
   The core's M8 straps went from 0.36 um at a 2.16 um pitch to 0.40 um at a
@@ -48,6 +50,11 @@ Wider core M8
 West ``VDD`` strap
   One ``VDD`` M9 strap stands under the pad of the bump column that overhangs
   the west edge, at x = 4.06 um.
+
+Top edge
+  With the 1.62 um pitch, the last ``VSS`` M8 strap was centred on the core's
+  top edge and clipped to half its width, and the top rail's stack stood 11 nm
+  proud of it. The mesh now ends one pair short of the edge.
 
 Trials
 ------
@@ -70,17 +77,27 @@ Trials
    * - array straps run unbroken across the field (not drawable, bound only)
      - 1.08 %, 7.6 mV
      - 1.18 %, 8.3 mV
-   * - and the joins to the channels' M8
+   * - and the joins to the channels' M8, first version (891 joins)
      - 1.13 %, 7.9 mV at the walk-cache tag array
+     - 1.59 %, 11.2 mV at the walk-cache data array
+   * - final grid: joins clear of short steps (700), mesh short of the top edge
+     - 1.14 %, 8.0 mV at the walk-cache tag array
      - 1.59 %, 11.2 mV at the walk-cache data array
 
 The bound was measured with the arrays' straps drawn across the channels
 over the core's straps and rail stacks. It shorts the nets and was used only
 to show that the missing path ran between the arrays' M8 and the channels'.
-A scratch check of the joined grid found no M8 shape of one net within 40 nm
-of another net's, stack pads included.
 
-Drop maps of the first layout and of the joined grid, written by
+The sign-off deck, on a GDS of the first version streamed from the trial
+database, marked 15 features of M8 under 40 nm (``rule/M8.L.1``) in the 80
+windows that it drew. The deck's M7 to M9 rules were then run over the whole
+die with KLayout: the first version had 60 such features and 120 merged V8
+cuts (``V8.W.1``), all at joins and along the top edge, and the final grid
+none, with markers left only in rules that stock blocks break too. A scratch
+check found no M8 shape of one net within 40 nm of another net's, stack pads
+included. Neither scratch check is part of the project.
+
+Drop maps of the first layout and of the final grid, written by
 ``scripts/drop_map.py`` from the sign-off run's voltage files, give the worst
 drop in mV on each 12 um tile, with north at the top. The arrays stand in
 columns 0 to 1, 2 to 4, 5 to 6, 8 to 9, 10 to 11, 13 to 14, 15 to 17 and 18
@@ -105,17 +122,17 @@ VDD, first layout:
      3   3   2   2   2   2   1   1   2   1   2   2   3   2  12   7   7   3   3   1
      2   2   2   2   3   2   1   2   2   2   1   2   2   2   3   3   2   2   2   2
 
-VDD, joined grid:
+VDD, final grid:
 
 .. code-block:: text
 
      1   1   1   1   1   1   1   1   1   1   2   2   2   1   1   1   1   1   1   1
-     2   2   2   1   1   1   3   3   1   1   2   3   2   2   1   1   2   2   2   1
-     4   1   1   5   2   2   4   2   6   1   2   6   1   1   5   2   4   1   1   6
-     0   2   3   0   2   2   3   3   0   3   3   0   4   3   3   4   0   3   3   0
-     1   2   3   2   4   3   4   4   5   4   4   4   5   4   3   5   2   3   3   1
-     1   1   2   2   1   2   3   4   5   4   5   4   3   2   3   2   2   2   1   1
-     2   2   2   1   2   2   6   6   4   5   6   4   3   3   3   7   1   2   2   1
+     2   2   2   1   2   2   3   3   2   1   2   4   2   2   2   2   2   2   2   1
+     4   1   1   5   2   2   4   2   6   1   2   7   1   1   6   2   4   1   1   6
+     0   2   2   0   2   2   3   3   0   3   3   0   3   2   3   4   0   3   3   0
+     1   2   3   2   4   3   4   4   5   5   5   5   4   4   3   5   2   3   3   1
+     1   1   2   2   1   2   3   4   5   5   5   4   3   2   3   2   2   2   1   1
+     2   2   2   1   2   2   6   6   4   6   6   5   3   3   3   7   1   2   2   1
      0   3   2   0   5   3   5   5   0   5   6   0   2   3   2   4   0   4   3   0
      4   3   2   5   5   6   4   4   6   2   3   6   1   1   5   4   4   2   2   5
      0   2   2   0   4   4   4   4   0   2   3   0   2   1   4   3   0   2   2   0
@@ -141,20 +158,20 @@ VSS, first layout:
      0   0   1   3   2   1   2   1   1   2   2   2   4   5  11   4  25   4   3   2
      1   1   2   3   3   3   2   2   2   3   3   3   5   5   5   5   6   5   3   3
 
-VSS, joined grid:
+VSS, final grid:
 
 .. code-block:: text
 
-     1   2   2   2   2   1   2   1   0   1   1   2   1   1   1   2   3   3   1   3
+     1   2   2   2   2   1   2   1   0   1   1   2   1   2   1   2   4   3   1   3
      0   1   3   0   2   2   2   3   0   2   2   0   3   3   2   2   0   1   3   0
-     7   1   1   6   2   2   5   2   4   2   2   5   1   1   5   2   7   2   2   6
-     0   1   2   0   1   1   2   2   0   2   2   0   2   2   2   2   0   3   1   0
-     1   3   3   3   3   2   3   3   3   3   2   2   4   4   3   3   3   3   2   3
-     1   2   3   3   2   2   3   3   3   3   3   2   3   3   3   3   4   2   2   3
+     8   1   1   7   2   2   5   1   4   2   2   5   1   1   5   2   8   2   2   6
+     0   1   1   0   1   1   2   3   0   2   2   0   2   2   2   2   0   3   1   0
+     1   3   3   3   4   2   3   3   3   3   2   2   4   4   3   3   3   3   2   3
+     1   2   3   3   2   2   3   3   3   3   3   2   3   3   3   3   4   3   2   3
      1   2   3   2   3   2   4   4   3   5   3   3   4   4   3   3   4   3   3   3
      0   2   3   0   5   2   3   6   0   5   4   0   2   3   1   2   0   4   3   0
-     7   3   3   6   5   4   5   4   4   4   4   5   3   4   6   3   8   4   2   6
-     0   2   3   0   5   3   3   3   0   4   3   0   2   2   5   5   0   4   3   0
+     8   3   3   6   5   4   5   4   4   4   4   5   3   4   6   3   8   4   2   6
+     0   2   2   0   5   3   3   3   0   4   3   0   2   2   5   5   0   4   3   0
      0   1   2   2   1   2   2   2   2   2   3   2   2   2   6   6   0   1   1   1
      0   1   1   3   3   1   2   1   2   2   2   3   5   5   8   5  11   4   3   3
      1   1   3   3   3   3   2   2   2   3   3   3   5   5   5   5   5   5   4   3
