@@ -521,16 +521,19 @@ M7, with M8 and M9 left to power.
 Clocking
 --------
 
-``clk`` enters at the north edge. The plan's tree is a trunk on M6 and M7
-running south to tap buffers at the foot of each slice and along the south
-band. The current layout's tree is the tree builder's own, built from BUFx12
-cells and routed on M5 to M7, and the designed trunk is not yet part of it.
-The SRAM clock pins hang on the register tree of their own channel rather
-than on a separate macro tree, so the SRAM capture at edge 1 and the channel
-registers around it share one balanced branch. Each SRAM has a leaf buffer of
-its own, fed from the net above the leaf of its nearest register. The port
-registers under the south pins stay within 55 ps of their mean arrival at
-every corner.
+``clk`` enters at the north edge and runs down a designed trunk of BUFx16f
+buffers: a root under the pin, a centre buffer at the foot between the middle
+slices, one driver for each half, a tap at the foot of each slice and four taps
+across the south band, on a driver of their own in each half. Clock gates hang
+on gate taps that stand among them and are fed like register taps, or from the
+centre for the miss entries' gates, whose registers span two slices. The tree
+builder works below the taps only, with BUFx12 cells routed on M5 to M7, and
+the trunk runs at double spacing. The SRAM clock pins hang on the register
+tree of their own channel rather than on a separate macro tree, so the SRAM
+capture at edge 1 and the channel registers around it share one balanced
+branch. Each SRAM has a leaf buffer of its own beside its clock pin, fed from
+the net above the leaf of its nearest register. The port registers under the
+south pins stay within 55 ps of their mean arrival at every corner.
 
 ``pclk`` serves only the north band and the sensor, with one branch down to
 the sensor in the gap. The clock gates are ``ICGx1_ASAP7_75t_R`` cells behind
@@ -543,18 +546,23 @@ Power
 Power straps run on M8 and M9 only, with rails on M1 and M2 and via stacks
 between them. The M9 straps run north to south in ``VDD`` and ``VSS`` pairs,
 eight pairs to a slice, centred on every channel and gap, each strap 1.6 um
-wide and 1 um from its partner. The M8 straps run east to west, 0.36 um wide
-and centred on a rail of their own net every 2.16 um, and pass between the
-other net's stacks. The straps cover about 40 % of M8 and M9. Each stack from
-a rail to an M9 strap is two cuts wide, so that it takes few of the M3 to M7
-tracks under the strap. The arrays' M4 supply pins reach the M9 straps over
-them by stacks of the same width. ``VDD`` and ``VSS`` are fed at bump sites on
-a 40 um pitch for each net, the ``VSS`` sites half a pitch off the ``VDD``
-sites in both directions, and the sites are given to sign-off as power
-sources. The ``VDD_SNS`` bump takes the place of one ``VDD`` site over the
-sensor's own M9 strap, and the lattice is aligned on it. ``VDD_SNS`` runs on
-its own M8 and M9 straps down to the sensor, and the main grid is cut around
-them. The sensor's ``VSS`` is the main ``VSS``.
+wide and 1 um from its partner. One more ``VDD`` strap stands under the pad of
+the bump column that overhangs the west edge. The M8 straps run east to west,
+0.40 um wide and centred on a rail of their own net every 1.62 um, and pass
+between the other net's stacks. Each stack from a rail to an M9 strap is two
+cuts wide, so that it takes few of the M3 to M7 tracks under the strap. The
+arrays' M4 supply pins reach the M9 straps over them by stacks of the same
+width. Across each array, 0.24 um M8 straps lie in the gaps between its pin
+rows, clear of the rows' stacks, and are joined to the M9 straps that cross
+the array and, where the geometry allows, to the ends of the channels' M8
+straps, so that each array is fed from its neighbours' straps as well.
+``VDD`` and ``VSS`` are fed at bump sites on a 40 um pitch for each net, the
+``VSS`` sites half a pitch off the ``VDD`` sites in both directions, and every
+strap under a site's 16 um pad is given to sign-off as fed. The ``VDD_SNS``
+bump takes the place of one ``VDD`` site over the sensor's own M9 strap, and
+the lattice is aligned on it. ``VDD_SNS`` runs on its own M8 and M9 straps
+over the sensor, and the main grid is cut around them. The sensor's ``VSS`` is
+the main ``VSS``.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +592,10 @@ Test
 
 Every flip-flop is a scan flop. There are eight ``clk`` chains on
 ``scan_in[7:0]`` and ``scan_out[7:0]`` and one ``pclk`` chain on
-``scan_in[8]`` and ``scan_out[8]``, stitched in placement order. Every clock
+``scan_in[8]`` and ``scan_out[8]``. They are stitched by location after
+placement and stitched again once the clock tree is built, leaf by leaf and
+branch by branch from the latest clock to the earliest, so that a flop's scan
+neighbour is mostly clocked no later than the flop itself. Every clock
 gate takes ``scan_en`` on its test enable, so the gated registers shift. The
 platform's default list of cells not to use bars ``SDF*`` and ``ICG*``, so the
 flow replaces it with a list that keeps the platform's other entries and

@@ -41,6 +41,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(KIT_DIR)/lib/NLDM/fakeram7_128x64.lib \
                         $(PROJECT_DIR)/views/td_sensor_ff.lib
 
+# The routed-block repair also reads the typical corner, at which sign-off limits clock slew.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
+                           $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib \
+                           $(KIT_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                           $(PROJECT_DIR)/views/td_sensor_tt.lib
+
 # floorplan
 export FLOORPLAN_UTILIZATION = 54
 export FLOORPLAN_ASPECT = 1.6

@@ -25,12 +25,18 @@ proc worst {side} {
 utl::info FLW 941 [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" [worst max] [worst min]]
 report_checks -path_delay min -group_path_count 3 -fields {input_pin} -digits 1
 
-# A net's pins with their cells' places and masters, to find the nets that the repair touches.
+proc footprint {inst} {
+  regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+
+# A net's pins with their cells' places and footprints, to find the nets that the repair touches.
+# A threshold swap keeps a cell's footprint and pins, so the flavour is left out of the master.
 proc connections {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint $inst] \
       [$inst getLocation] [$inst getOrient]]
   }
   return [lsort $pins]
@@ -41,21 +47,97 @@ foreach net [$block getNets] {
 }
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [footprint $inst]
 }
 
-# Hold repair on the extracted wires that sign-off reads too, so its margin stays below the
-# global route's 15 ps.
-set hold_margin 10
+# Sign-off limits clock slew to 60 ps at TT and every pin to its Liberty limit. A pin over
+# either, with 3 ps to spare on clocks, gets its driver's fastest flavour, which keeps the
+# driver's footprint and every wire. On the closing layout seven clock pins behind one gate
+# were at 71 ps at TT and two data pins at 327 ps at SS.
+set_max_transition 57 -clock_path [all_clocks]
+set slow_drivers {}
+foreach corner $::env(CORNERS) {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver ne ""} {
+        lappend slow_drivers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+  }
+}
+set slew_swaps 0
+foreach name [lsort -unique $slow_drivers] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {[regsub {_(R|L)$} $master {_SL} fastest] && [get_lib_cells -quiet */$fastest] ne ""} {
+    replace_cell $cell [lindex [get_lib_cells */$fastest] 0]
+    incr slew_swaps
+  }
+}
+utl::info FLW 948 "[llength [lsort -unique $slow_drivers]] drivers of pins over their slew limits, $slew_swaps swapped to their fastest flavour"
+
+# Setup misses are repaired by threshold swaps alone, made here rather than by the resizer, whose
+# swaps sent the cells' nets through global routing again and dropped their detailed wires. Each
+# round takes the cells on every path under the margin one flavour faster.
+proc faster {name} {
+  if {[regsub {_R$} $name {_L} next] || [regsub {_L$} $name {_SL} next]} {
+    return $next
+  }
+  return ""
+}
+set setup_margin 5
+set setup_swaps 0
+for {set round 0} {$round < 6 && [worst max] < $setup_margin} {incr round} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  set changed 0
+  foreach name [lsort -unique $cells] {
+    set cell [get_cells $name]
+    set next [faster [get_property $cell ref_name]]
+    if {$next ne "" && ![string match *DFF* $next] && [get_lib_cells -quiet */$next] ne ""} {
+      replace_cell $cell [lindex [get_lib_cells */$next] 0]
+      incr setup_swaps
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+utl::info FLW 949 [format "%d threshold swaps for setup: worst setup slack %.1f ps" $setup_swaps [worst max]]
+
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Hold repair on the extracted wires that sign-off reads too. On the closing layout a 5 ps
+# margin took four buffers, and the route of their nets kept one M2 short against a held net
+# that the router could not move, so the routed block is repaired to zero and the margins are
+# kept before routing.
+set hold_margin 0
+if {[worst min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 utl::info FLW 942 [format "repaired: worst setup slack %.1f ps, worst hold slack %.1f ps" [worst max] [worst min]]
 
 # Only new and resized cells move in legalisation. The others are locked, and placed again after.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

@@ -72,7 +72,7 @@ $(FLOW_KEYS)/route.key: FORCE
 	@$(FLOW_KEY) route $@ MIN_CLK_ROUTING_LAYER -- $(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) -s
 
 $(FLOW_KEYS)/eco.key: FORCE
-	@$(FLOW_KEY) eco $@ flow/eco_parasitics.tcl flow/eco.tcl FLOW_CONSTRAINTS $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
+	@$(FLOW_KEY) eco $@ flow/eco_parasitics.tcl flow/eco.tcl FLOW_CONSTRAINTS TYPICAL_LIB_FILES $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
 
 $(FLOW_KEYS)/final.key: FORCE
 	@$(FLOW_KEY) final $@ $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
@@ -109,7 +109,7 @@ $(DETAILED_ROUTED_ODB): $(GLOBAL_ROUTED_ODB) $(FLOW_KEYS)/route.key
 # repair of the last timing misses on the routed block, then fill cells
 $(ROUTED_ODB): $(DETAILED_ROUTED_ODB) $(FLOW_KEYS)/eco.key
 	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_eco_parasitics
-	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco CORNERS='slow typical fast'
 	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # density fill, final report and GDS
