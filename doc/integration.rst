@@ -160,22 +160,29 @@ Sensor supply
 -------------
 
 The sensor runs on ``VDD_SNS``, a quiet supply at core voltage with its own
-bump. The bump sites of the block lie on a 40 um pitch for each net, and the
-``VDD_SNS`` bump takes the place of the ``VDD`` site over the sensor's own M9
-strap, about 13 um north of the block center. The chip's bump lattice must be
-aligned on that site. From it, dedicated M8 and M9 straps run down to the
-sensor, which sits in the gap between the array rows just north of the center.
-The main ``VDD`` and ``VSS`` grid is cut around these straps, so no other
-current shares them. The feed points given to sign-off are in
-``signoff/power_sources.toml``, written from the final layout by
-``scripts/power_sources.py``. The
-sensor returns its current on the main ``VSS``.
+bump. The block's bump sites lie on the chip's 40 um pitch for each net, the
+``VSS`` sites half a pitch off the ``VDD`` sites in both directions. The
+``VDD_SNS`` bump takes the place of the ``VDD`` site at (118.85, 88.56) um from
+the block's lower left corner, over the sensor's own M9 strap and about 13 um
+north of the block centre, and the chip's bump lattice must be aligned on that
+site. The strap, 1.6 um wide, runs north to south over the sensor only and is
+the block's ``VDD_SNS`` pin. Under it, two M8 straps of ``VDD_SNS`` and one of
+``VSS``, each 1.6 um wide, cross the sensor and reach its pins through M7.
+The main ``VDD`` and ``VSS`` straps keep 1 um clear of the sensor, the strap
+stands where the main ``VDD`` strap of its pair would be, and the sensor's
+``VSS`` strap is joined to the main ``VSS`` straps of its row on both sides.
+So no other current flows in the ``VDD_SNS`` straps, and the sensor returns its
+current on the main ``VSS``. The feed points given to sign-off, every strap
+under a site's 16 um pad at points 2 um apart, are written from the final
+layout by ``scripts/power_sources.py`` to ``signoff/power_sources.toml``.
 
 The budget is 2 % static drop at the sensor's 0.5 mW. At the 0.7 V of the
 typical corner that is 14 mV at about 0.71 mA, so the path from the bump to
-the sensor's supply pins may have at most about 20 ohm. The package must bring
-``VDD_SNS`` to that bump from a source separate from the core's ``VDD``, at
-the same voltage.
+the sensor's supply pins may have at most about 20 ohm. The closing run
+measured 0.075 % (0.53 mV) on ``VDD_SNS`` with the bump taken as an ideal
+source. The package must bring ``VDD_SNS`` to that bump from a source separate
+from the core's ``VDD``, at the same voltage, and its own drop adds to the
+block's.
 
 Pin order
 ---------

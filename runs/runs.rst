@@ -120,4 +120,53 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0 (router and deck)
      - 35,428
      - first_signoff.rst
-
+   * - power grid trials on the first layout's routed block
+     - sign-off power and drop only
+     - 6
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - deck's M7 to M9 rules clean on the final grid
+     - 35,428
+     - power_grid.rst
+   * - scan chains stitched in tree order, designed trunk
+     - clock tree
+     - 6
+     - 0 (worst slack +10.0)
+     - 0
+     - +15.0 at FF; 1,331 hold buffers (5,028 before)
+     - not run
+     - not run
+     - not recorded
+     - scan_hold.rst
+   * - routed-block ECO on the first layout
+     - GDS, sign-off slack, routing, drc and lvs
+     - 6
+     - 0 (worst slack +20.8)
+     - 0
+     - +8.95 at FF (-1.46 before)
+     - 0
+     - 0 (router and deck)
+     - 35,428
+     - eco_hold.rst
+   * - closing layout, first route: trunk at double width
+     - detailed route, stopped
+     - 6
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 51 M5 rect-only, unchanged over the last three of eleven iterations
+     - not recorded
+     - closing_signoff.rst
+   * - closing layout
+     - GDS, whole sign-off run recorded
+     - 6
+     - 0 (worst slack +4.3)
+     - 0
+     - +0.8 at FF
+     - 0
+     - 0 (router and deck)
+     - 35,428
+     - closing_signoff.rst

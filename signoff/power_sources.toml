@@ -1,5 +1,5 @@
 # bump feed points, written by scripts/power_sources.py from the final database
 [power]
-sources.VDD_SNS = [["M9", 118.852, 85.56], ["M9", 118.852, 87.56], ["M9", 118.852, 89.56], ["M9", 118.852, 91.56]]
-sources.VDD = [["M9", 40.272, 1.56], ["M9", 40.272, 3.56], ["M9", 40.272, 5.56], ["M9", 40.272, 7.56], ["M9", 40.272, 9.56], ["M9", 40.272, 11.56], ["M9", 40.272, 13.56], ["M9", 40.272, 15.56], ["M9", 32.414, 1.56], ["M9", 32.414, 3.56], ["M9", 32.414, 5.56], ["M9", 32.414, 7.56], ["M9", 32.414, 9.56], ["M9", 32.414, 11.56], ["M9", 32.414, 13.56], ["M9", 32.414, 15.56], ["M9", 40.272, 41.56], ["M9", 40.272, 43.56], ["M9", 40.272, 45.56], ["M9", 40.272, 47.56], ["M9", 40.272, 49.56], ["M9", 40.272, 51.56], ["M9", 40.272, 53.56], ["M9", 40.272, 55.56], ["M9", 32.414, 41.56], ["M9", 32.414, 43.56], ["M9", 32.414, 45.56], ["M9", 32.414, 47.56], ["M9", 32.414, 49.56], ["M9", 32.414, 51.56], ["M9", 32.414, 53.56], ["M9", 32.414, 55.56], ["M9", 40.272, 81.56], ["M9", 40.272, 83.56], ["M9", 40.272, 85.56], ["M9", 40.272, 87.56], ["M9", 40.272, 89.56], ["M9", 40.272, 91.56], ["M9", 40.272, 93.56], ["M9", 40.272, 95.56], ["M9", 32.414, 81.56], ["M9", 32.414, 83.56], ["M9", 32.414, 85.56], ["M9", 32.414, 87.56], ["M9", 32.414, 89.56], ["M9", 32.414, 91.56], ["M9", 32.414, 93.56], ["M9", 32.414, 95.56], ["M9", 40.272, 121.56], ["M9", 40.272, 123.56], ["M9", 40.272, 125.56], ["M9", 40.272, 127.56], ["M9", 40.272, 129.56], ["M9", 40.272, 131.56], ["M9", 40.272, 133.56], ["M9", 40.272, 135.56], ["M9", 32.414, 121.56], ["M9", 32.414, 123.56], ["M9", 32.414, 125.56], ["M9", 32.414, 127.56], ["M9", 32.414, 129.56], ["M9", 32.414, 131.56], ["M9", 32.414, 133.56], ["M9", 32.414, 135.56], ["M9", 79.562, 1.56], ["M9", 79.562, 3.56], ["M9", 79.562, 5.56], ["M9", 79.562, 7.56], ["M9", 79.562, 9.56], ["M9", 79.562, 11.56], ["M9", 79.562, 13.56], ["M9", 79.562, 15.56], ["M9", 71.704, 1.56], ["M9", 71.704, 3.56], ["M9", 71.704, 5.56], ["M9", 71.704, 7.56], ["M9", 71.704, 9.56], ["M9", 71.704, 11.56], ["M9", 71.704, 13.56], ["M9", 71.704, 15.56], ["M9", 79.562, 41.56], ["M9", 79.562, 43.56], ["M9", 79.562, 45.56], ["M9", 79.562, 47.56], ["M9", 79.562, 49.56], ["M9", 79.562, 51.56], ["M9", 79.562, 53.56], ["M9", 79.562, 55.56], ["M9", 71.704, 41.56], ["M9", 71.704, 43.56], ["M9", 71.704, 45.56], ["M9", 71.704, 47.56], ["M9", 71.704, 49.56], ["M9", 71.704, 51.56], ["M9", 71.704, 53.56], ["M9", 71.704, 55.56], ["M9", 79.562, 81.56], ["M9", 79.562, 83.56], ["M9", 79.562, 85.56], ["M9", 79.562, 87.56], ["M9", 79.562, 89.56], ["M9", 79.562, 91.56], ["M9", 79.562, 93.56], ["M9", 79.562, 95.56], ["M9", 71.704, 81.56], ["M9", 71.704, 83.56], ["M9", 71.704, 85.56], ["M9", 71.704, 87.56], ["M9", 71.704, 89.56], ["M9", 71.704, 91.56], ["M9", 71.704, 93.56], ["M9", 71.704, 95.56], ["M9", 79.562, 121.56], ["M9", 79.562, 123.56], ["M9", 79.562, 125.56], ["M9", 79.562, 127.56], ["M9", 79.562, 129.56], ["M9", 79.562, 131.56], ["M9", 79.562, 133.56], ["M9", 79.562, 135.56], ["M9", 71.704, 121.56], ["M9", 71.704, 123.56], ["M9", 71.704, 125.56], ["M9", 71.704, 127.56], ["M9", 71.704, 129.56], ["M9", 71.704, 131.56], ["M9", 71.704, 133.56], ["M9", 71.704, 135.56], ["M9", 126.71, 1.56], ["M9", 126.71, 3.56], ["M9", 126.71, 5.56], ["M9", 126.71, 7.56], ["M9", 126.71, 9.56], ["M9", 126.71, 11.56], ["M9", 126.71, 13.56], ["M9", 126.71, 15.56], ["M9", 118.852, 1.56], ["M9", 118.852, 3.56], ["M9", 118.852, 5.56], ["M9", 118.852, 7.56], ["M9", 118.852, 9.56], ["M9", 118.852, 11.56], ["M9", 118.852, 13.56], ["M9", 118.852, 15.56], ["M9", 110.994, 1.56], ["M9", 110.994, 3.56], ["M9", 110.994, 5.56], ["M9", 110.994, 7.56], ["M9", 110.994, 9.56], ["M9", 110.994, 11.56], ["M9", 110.994, 13.56], ["M9", 110.994, 15.56], ["M9", 126.71, 41.56], ["M9", 126.71, 43.56], ["M9", 126.71, 45.56], ["M9", 126.71, 47.56], ["M9", 126.71, 49.56], ["M9", 126.71, 51.56], ["M9", 126.71, 53.56], ["M9", 126.71, 55.56], ["M9", 118.852, 41.56], ["M9", 118.852, 43.56], ["M9", 118.852, 45.56], ["M9", 118.852, 47.56], ["M9", 118.852, 49.56], ["M9", 118.852, 51.56], ["M9", 118.852, 53.56], ["M9", 118.852, 55.56], ["M9", 110.994, 41.56], ["M9", 110.994, 43.56], ["M9", 110.994, 45.56], ["M9", 110.994, 47.56], ["M9", 110.994, 49.56], ["M9", 110.994, 51.56], ["M9", 110.994, 53.56], ["M9", 110.994, 55.56], ["M9", 126.71, 121.56], ["M9", 126.71, 123.56], ["M9", 126.71, 125.56], ["M9", 126.71, 127.56], ["M9", 126.71, 129.56], ["M9", 126.71, 131.56], ["M9", 126.71, 133.56], ["M9", 126.71, 135.56], ["M9", 118.852, 121.56], ["M9", 118.852, 123.56], ["M9", 118.852, 125.56], ["M9", 118.852, 127.56], ["M9", 118.852, 129.56], ["M9", 118.852, 131.56], ["M9", 118.852, 133.56], ["M9", 118.852, 135.56], ["M9", 110.994, 121.56], ["M9", 110.994, 123.56], ["M9", 110.994, 125.56], ["M9", 110.994, 127.56], ["M9", 110.994, 129.56], ["M9", 110.994, 131.56], ["M9", 110.994, 133.56], ["M9", 110.994, 135.56], ["M9", 166, 1.56], ["M9", 166, 3.56], ["M9", 166, 5.56], ["M9", 166, 7.56], ["M9", 166, 9.56], ["M9", 166, 11.56], ["M9", 166, 13.56], ["M9", 166, 15.56], ["M9", 158.142, 1.56], ["M9", 158.142, 3.56], ["M9", 158.142, 5.56], ["M9", 158.142, 7.56], ["M9", 158.142, 9.56], ["M9", 158.142, 11.56], ["M9", 158.142, 13.56], ["M9", 158.142, 15.56], ["M9", 166, 41.56], ["M9", 166, 43.56], ["M9", 166, 45.56], ["M9", 166, 47.56], ["M9", 166, 49.56], ["M9", 166, 51.56], ["M9", 166, 53.56], ["M9", 166, 55.56], ["M9", 158.142, 41.56], ["M9", 158.142, 43.56], ["M9", 158.142, 45.56], ["M9", 158.142, 47.56], ["M9", 158.142, 49.56], ["M9", 158.142, 51.56], ["M9", 158.142, 53.56], ["M9", 158.142, 55.56], ["M9", 166, 81.56], ["M9", 166, 83.56], ["M9", 166, 85.56], ["M9", 166, 87.56], ["M9", 166, 89.56], ["M9", 166, 91.56], ["M9", 166, 93.56], ["M9", 166, 95.56], ["M9", 158.142, 81.56], ["M9", 158.142, 83.56], ["M9", 158.142, 85.56], ["M9", 158.142, 87.56], ["M9", 158.142, 89.56], ["M9", 158.142, 91.56], ["M9", 158.142, 93.56], ["M9", 158.142, 95.56], ["M9", 166, 121.56], ["M9", 166, 123.56], ["M9", 166, 125.56], ["M9", 166, 127.56], ["M9", 166, 129.56], ["M9", 166, 131.56], ["M9", 166, 133.56], ["M9", 166, 135.56], ["M9", 158.142, 121.56], ["M9", 158.142, 123.56], ["M9", 158.142, 125.56], ["M9", 158.142, 127.56], ["M9", 158.142, 129.56], ["M9", 158.142, 131.56], ["M9", 158.142, 133.56], ["M9", 158.142, 135.56], ["M9", 205.29, 1.56], ["M9", 205.29, 3.56], ["M9", 205.29, 5.56], ["M9", 205.29, 7.56], ["M9", 205.29, 9.56], ["M9", 205.29, 11.56], ["M9", 205.29, 13.56], ["M9", 205.29, 15.56], ["M9", 197.432, 1.56], ["M9", 197.432, 3.56], ["M9", 197.432, 5.56], ["M9", 197.432, 7.56], ["M9", 197.432, 9.56], ["M9", 197.432, 11.56], ["M9", 197.432, 13.56], ["M9", 197.432, 15.56], ["M9", 205.29, 41.56], ["M9", 205.29, 43.56], ["M9", 205.29, 45.56], ["M9", 205.29, 47.56], ["M9", 205.29, 49.56], ["M9", 205.29, 51.56], ["M9", 205.29, 53.56], ["M9", 205.29, 55.56], ["M9", 197.432, 41.56], ["M9", 197.432, 43.56], ["M9", 197.432, 45.56], ["M9", 197.432, 47.56], ["M9", 197.432, 49.56], ["M9", 197.432, 51.56], ["M9", 197.432, 53.56], ["M9", 197.432, 55.56], ["M9", 205.29, 81.56], ["M9", 205.29, 83.56], ["M9", 205.29, 85.56], ["M9", 205.29, 87.56], ["M9", 205.29, 89.56], ["M9", 205.29, 91.56], ["M9", 205.29, 93.56], ["M9", 205.29, 95.56], ["M9", 197.432, 81.56], ["M9", 197.432, 83.56], ["M9", 197.432, 85.56], ["M9", 197.432, 87.56], ["M9", 197.432, 89.56], ["M9", 197.432, 91.56], ["M9", 197.432, 93.56], ["M9", 197.432, 95.56], ["M9", 205.29, 121.56], ["M9", 205.29, 123.56], ["M9", 205.29, 125.56], ["M9", 205.29, 127.56], ["M9", 205.29, 129.56], ["M9", 205.29, 131.56], ["M9", 205.29, 133.56], ["M9", 205.29, 135.56], ["M9", 197.432, 121.56], ["M9", 197.432, 123.56], ["M9", 197.432, 125.56], ["M9", 197.432, 127.56], ["M9", 197.432, 129.56], ["M9", 197.432, 131.56], ["M9", 197.432, 133.56], ["M9", 197.432, 135.56], ["M9", 236.722, 1.56], ["M9", 236.722, 3.56], ["M9", 236.722, 5.56], ["M9", 236.722, 7.56], ["M9", 236.722, 9.56], ["M9", 236.722, 11.56], ["M9", 236.722, 13.56], ["M9", 236.722, 15.56], ["M9", 236.722, 41.56], ["M9", 236.722, 43.56], ["M9", 236.722, 45.56], ["M9", 236.722, 47.56], ["M9", 236.722, 49.56], ["M9", 236.722, 51.56], ["M9", 236.722, 53.56], ["M9", 236.722, 55.56], ["M9", 236.722, 81.56], ["M9", 236.722, 83.56], ["M9", 236.722, 85.56], ["M9", 236.722, 87.56], ["M9", 236.722, 89.56], ["M9", 236.722, 91.56], ["M9", 236.722, 93.56], ["M9", 236.722, 95.56], ["M9", 236.722, 121.56], ["M9", 236.722, 123.56], ["M9", 236.722, 125.56], ["M9", 236.722, 127.56], ["M9", 236.722, 129.56], ["M9", 236.722, 131.56], ["M9", 236.722, 133.56], ["M9", 236.722, 135.56]]
-sources.VSS = [["M9", 19.298, 21.56], ["M9", 19.298, 23.56], ["M9", 19.298, 25.56], ["M9", 19.298, 27.56], ["M9", 19.298, 29.56], ["M9", 19.298, 31.56], ["M9", 19.298, 33.56], ["M9", 19.298, 35.56], ["M9", 11.44, 21.56], ["M9", 11.44, 23.56], ["M9", 11.44, 25.56], ["M9", 11.44, 27.56], ["M9", 11.44, 29.56], ["M9", 11.44, 31.56], ["M9", 11.44, 33.56], ["M9", 11.44, 35.56], ["M9", 19.298, 61.56], ["M9", 19.298, 63.56], ["M9", 19.298, 65.56], ["M9", 19.298, 67.56], ["M9", 19.298, 69.56], ["M9", 19.298, 71.56], ["M9", 19.298, 73.56], ["M9", 19.298, 75.56], ["M9", 11.44, 61.56], ["M9", 11.44, 63.56], ["M9", 11.44, 65.56], ["M9", 11.44, 67.56], ["M9", 11.44, 69.56], ["M9", 11.44, 71.56], ["M9", 11.44, 73.56], ["M9", 11.44, 75.56], ["M9", 19.298, 101.56], ["M9", 19.298, 103.56], ["M9", 19.298, 105.56], ["M9", 19.298, 107.56], ["M9", 19.298, 109.56], ["M9", 19.298, 111.56], ["M9", 19.298, 113.56], ["M9", 19.298, 115.56], ["M9", 11.44, 101.56], ["M9", 11.44, 103.56], ["M9", 11.44, 105.56], ["M9", 11.44, 107.56], ["M9", 11.44, 109.56], ["M9", 11.44, 111.56], ["M9", 11.44, 113.56], ["M9", 11.44, 115.56], ["M9", 19.298, 141.56], ["M9", 19.298, 143.56], ["M9", 19.298, 145.56], ["M9", 19.298, 147.56], ["M9", 19.298, 149.56], ["M9", 11.44, 141.56], ["M9", 11.44, 143.56], ["M9", 11.44, 145.56], ["M9", 11.44, 147.56], ["M9", 11.44, 149.56], ["M9", 66.446, 21.56], ["M9", 66.446, 23.56], ["M9", 66.446, 25.56], ["M9", 66.446, 27.56], ["M9", 66.446, 29.56], ["M9", 66.446, 31.56], ["M9", 66.446, 33.56], ["M9", 66.446, 35.56], ["M9", 58.588, 21.56], ["M9", 58.588, 23.56], ["M9", 58.588, 25.56], ["M9", 58.588, 27.56], ["M9", 58.588, 29.56], ["M9", 58.588, 31.56], ["M9", 58.588, 33.56], ["M9", 58.588, 35.56], ["M9", 66.446, 61.56], ["M9", 66.446, 63.56], ["M9", 66.446, 65.56], ["M9", 66.446, 67.56], ["M9", 66.446, 69.56], ["M9", 66.446, 71.56], ["M9", 66.446, 73.56], ["M9", 66.446, 75.56], ["M9", 58.588, 61.56], ["M9", 58.588, 63.56], ["M9", 58.588, 65.56], ["M9", 58.588, 67.56], ["M9", 58.588, 69.56], ["M9", 58.588, 71.56], ["M9", 58.588, 73.56], ["M9", 58.588, 75.56], ["M9", 66.446, 101.56], ["M9", 66.446, 103.56], ["M9", 66.446, 105.56], ["M9", 66.446, 107.56], ["M9", 66.446, 109.56], ["M9", 66.446, 111.56], ["M9", 66.446, 113.56], ["M9", 66.446, 115.56], ["M9", 58.588, 101.56], ["M9", 58.588, 103.56], ["M9", 58.588, 105.56], ["M9", 58.588, 107.56], ["M9", 58.588, 109.56], ["M9", 58.588, 111.56], ["M9", 58.588, 113.56], ["M9", 58.588, 115.56], ["M9", 66.446, 141.56], ["M9", 66.446, 143.56], ["M9", 66.446, 145.56], ["M9", 66.446, 147.56], ["M9", 66.446, 149.56], ["M9", 58.588, 141.56], ["M9", 58.588, 143.56], ["M9", 58.588, 145.56], ["M9", 58.588, 147.56], ["M9", 58.588, 149.56], ["M9", 105.736, 21.56], ["M9", 105.736, 23.56], ["M9", 105.736, 25.56], ["M9", 105.736, 27.56], ["M9", 105.736, 29.56], ["M9", 105.736, 31.56], ["M9", 105.736, 33.56], ["M9", 105.736, 35.56], ["M9", 97.878, 21.56], ["M9", 97.878, 23.56], ["M9", 97.878, 25.56], ["M9", 97.878, 27.56], ["M9", 97.878, 29.56], ["M9", 97.878, 31.56], ["M9", 97.878, 33.56], ["M9", 97.878, 35.56], ["M9", 105.736, 61.56], ["M9", 105.736, 63.56], ["M9", 105.736, 65.56], ["M9", 105.736, 67.56], ["M9", 105.736, 69.56], ["M9", 105.736, 71.56], ["M9", 105.736, 73.56], ["M9", 105.736, 75.56], ["M9", 97.878, 61.56], ["M9", 97.878, 63.56], ["M9", 97.878, 65.56], ["M9", 97.878, 67.56], ["M9", 97.878, 69.56], ["M9", 97.878, 71.56], ["M9", 97.878, 73.56], ["M9", 97.878, 75.56], ["M9", 105.736, 101.56], ["M9", 105.736, 103.56], ["M9", 105.736, 105.56], ["M9", 105.736, 107.56], ["M9", 105.736, 109.56], ["M9", 105.736, 111.56], ["M9", 105.736, 113.56], ["M9", 105.736, 115.56], ["M9", 97.878, 101.56], ["M9", 97.878, 103.56], ["M9", 97.878, 105.56], ["M9", 97.878, 107.56], ["M9", 97.878, 109.56], ["M9", 97.878, 111.56], ["M9", 97.878, 113.56], ["M9", 97.878, 115.56], ["M9", 105.736, 141.56], ["M9", 105.736, 143.56], ["M9", 105.736, 145.56], ["M9", 105.736, 147.56], ["M9", 105.736, 149.56], ["M9", 97.878, 141.56], ["M9", 97.878, 143.56], ["M9", 97.878, 145.56], ["M9", 97.878, 147.56], ["M9", 97.878, 149.56], ["M9", 145.026, 21.56], ["M9", 145.026, 23.56], ["M9", 145.026, 25.56], ["M9", 145.026, 27.56], ["M9", 145.026, 29.56], ["M9", 145.026, 31.56], ["M9", 145.026, 33.56], ["M9", 145.026, 35.56], ["M9", 137.168, 21.56], ["M9", 137.168, 23.56], ["M9", 137.168, 25.56], ["M9", 137.168, 27.56], ["M9", 137.168, 29.56], ["M9", 137.168, 31.56], ["M9", 137.168, 33.56], ["M9", 137.168, 35.56], ["M9", 145.026, 61.56], ["M9", 145.026, 63.56], ["M9", 145.026, 65.56], ["M9", 145.026, 67.56], ["M9", 145.026, 69.56], ["M9", 145.026, 71.56], ["M9", 145.026, 73.56], ["M9", 145.026, 75.56], ["M9", 137.168, 61.56], ["M9", 137.168, 63.56], ["M9", 137.168, 65.56], ["M9", 137.168, 67.56], ["M9", 137.168, 69.56], ["M9", 137.168, 71.56], ["M9", 137.168, 73.56], ["M9", 137.168, 75.56], ["M9", 145.026, 101.56], ["M9", 145.026, 103.56], ["M9", 145.026, 105.56], ["M9", 145.026, 107.56], ["M9", 145.026, 109.56], ["M9", 145.026, 111.56], ["M9", 145.026, 113.56], ["M9", 145.026, 115.56], ["M9", 137.168, 101.56], ["M9", 137.168, 103.56], ["M9", 137.168, 105.56], ["M9", 137.168, 107.56], ["M9", 137.168, 109.56], ["M9", 137.168, 111.56], ["M9", 137.168, 113.56], ["M9", 137.168, 115.56], ["M9", 145.026, 141.56], ["M9", 145.026, 143.56], ["M9", 145.026, 145.56], ["M9", 145.026, 147.56], ["M9", 145.026, 149.56], ["M9", 137.168, 141.56], ["M9", 137.168, 143.56], ["M9", 137.168, 145.56], ["M9", 137.168, 147.56], ["M9", 137.168, 149.56], ["M9", 184.316, 21.56], ["M9", 184.316, 23.56], ["M9", 184.316, 25.56], ["M9", 184.316, 27.56], ["M9", 184.316, 29.56], ["M9", 184.316, 31.56], ["M9", 184.316, 33.56], ["M9", 184.316, 35.56], ["M9", 176.458, 21.56], ["M9", 176.458, 23.56], ["M9", 176.458, 25.56], ["M9", 176.458, 27.56], ["M9", 176.458, 29.56], ["M9", 176.458, 31.56], ["M9", 176.458, 33.56], ["M9", 176.458, 35.56], ["M9", 184.316, 61.56], ["M9", 184.316, 63.56], ["M9", 184.316, 65.56], ["M9", 184.316, 67.56], ["M9", 184.316, 69.56], ["M9", 184.316, 71.56], ["M9", 184.316, 73.56], ["M9", 184.316, 75.56], ["M9", 176.458, 61.56], ["M9", 176.458, 63.56], ["M9", 176.458, 65.56], ["M9", 176.458, 67.56], ["M9", 176.458, 69.56], ["M9", 176.458, 71.56], ["M9", 176.458, 73.56], ["M9", 176.458, 75.56], ["M9", 184.316, 101.56], ["M9", 184.316, 103.56], ["M9", 184.316, 105.56], ["M9", 184.316, 107.56], ["M9", 184.316, 109.56], ["M9", 184.316, 111.56], ["M9", 184.316, 113.56], ["M9", 184.316, 115.56], ["M9", 176.458, 101.56], ["M9", 176.458, 103.56], ["M9", 176.458, 105.56], ["M9", 176.458, 107.56], ["M9", 176.458, 109.56], ["M9", 176.458, 111.56], ["M9", 176.458, 113.56], ["M9", 176.458, 115.56], ["M9", 184.316, 141.56], ["M9", 184.316, 143.56], ["M9", 184.316, 145.56], ["M9", 184.316, 147.56], ["M9", 184.316, 149.56], ["M9", 176.458, 141.56], ["M9", 176.458, 143.56], ["M9", 176.458, 145.56], ["M9", 176.458, 147.56], ["M9", 176.458, 149.56], ["M9", 223.606, 21.56], ["M9", 223.606, 23.56], ["M9", 223.606, 25.56], ["M9", 223.606, 27.56], ["M9", 223.606, 29.56], ["M9", 223.606, 31.56], ["M9", 223.606, 33.56], ["M9", 223.606, 35.56], ["M9", 215.748, 21.56], ["M9", 215.748, 23.56], ["M9", 215.748, 25.56], ["M9", 215.748, 27.56], ["M9", 215.748, 29.56], ["M9", 215.748, 31.56], ["M9", 215.748, 33.56], ["M9", 215.748, 35.56], ["M9", 223.606, 61.56], ["M9", 223.606, 63.56], ["M9", 223.606, 65.56], ["M9", 223.606, 67.56], ["M9", 223.606, 69.56], ["M9", 223.606, 71.56], ["M9", 223.606, 73.56], ["M9", 223.606, 75.56], ["M9", 215.748, 61.56], ["M9", 215.748, 63.56], ["M9", 215.748, 65.56], ["M9", 215.748, 67.56], ["M9", 215.748, 69.56], ["M9", 215.748, 71.56], ["M9", 215.748, 73.56], ["M9", 215.748, 75.56], ["M9", 223.606, 101.56], ["M9", 223.606, 103.56], ["M9", 223.606, 105.56], ["M9", 223.606, 107.56], ["M9", 223.606, 109.56], ["M9", 223.606, 111.56], ["M9", 223.606, 113.56], ["M9", 223.606, 115.56], ["M9", 215.748, 101.56], ["M9", 215.748, 103.56], ["M9", 215.748, 105.56], ["M9", 215.748, 107.56], ["M9", 215.748, 109.56], ["M9", 215.748, 111.56], ["M9", 215.748, 113.56], ["M9", 215.748, 115.56], ["M9", 223.606, 141.56], ["M9", 223.606, 143.56], ["M9", 223.606, 145.56], ["M9", 223.606, 147.56], ["M9", 223.606, 149.56], ["M9", 215.748, 141.56], ["M9", 215.748, 143.56], ["M9", 215.748, 145.56], ["M9", 215.748, 147.56], ["M9", 215.748, 149.56]]
+sources.VDD_SNS = [["M9", 118.852, 86.64], ["M9", 118.852, 88.64], ["M9", 118.852, 90.64], ["M9", 118.852, 92.64]]
+sources.VDD = [["M9", 4.06, 2.64], ["M9", 4.06, 4.64], ["M9", 4.06, 6.64], ["M9", 4.06, 8.64], ["M9", 4.06, 10.64], ["M9", 4.06, 12.64], ["M9", 4.06, 14.64], ["M9", 4.06, 16.64], ["M9", 4.06, 42.64], ["M9", 4.06, 44.64], ["M9", 4.06, 46.64], ["M9", 4.06, 48.64], ["M9", 4.06, 50.64], ["M9", 4.06, 52.64], ["M9", 4.06, 54.64], ["M9", 4.06, 56.64], ["M9", 4.06, 82.64], ["M9", 4.06, 84.64], ["M9", 4.06, 86.64], ["M9", 4.06, 88.64], ["M9", 4.06, 90.64], ["M9", 4.06, 92.64], ["M9", 4.06, 94.64], ["M9", 4.06, 96.64], ["M9", 4.06, 122.64], ["M9", 4.06, 124.64], ["M9", 4.06, 126.64], ["M9", 4.06, 128.64], ["M9", 4.06, 130.64], ["M9", 4.06, 132.64], ["M9", 4.06, 134.64], ["M9", 4.06, 136.64], ["M9", 40.272, 2.64], ["M9", 40.272, 4.64], ["M9", 40.272, 6.64], ["M9", 40.272, 8.64], ["M9", 40.272, 10.64], ["M9", 40.272, 12.64], ["M9", 40.272, 14.64], ["M9", 40.272, 16.64], ["M9", 32.414, 2.64], ["M9", 32.414, 4.64], ["M9", 32.414, 6.64], ["M9", 32.414, 8.64], ["M9", 32.414, 10.64], ["M9", 32.414, 12.64], ["M9", 32.414, 14.64], ["M9", 32.414, 16.64], ["M9", 40.272, 42.64], ["M9", 40.272, 44.64], ["M9", 40.272, 46.64], ["M9", 40.272, 48.64], ["M9", 40.272, 50.64], ["M9", 40.272, 52.64], ["M9", 40.272, 54.64], ["M9", 40.272, 56.64], ["M9", 32.414, 42.64], ["M9", 32.414, 44.64], ["M9", 32.414, 46.64], ["M9", 32.414, 48.64], ["M9", 32.414, 50.64], ["M9", 32.414, 52.64], ["M9", 32.414, 54.64], ["M9", 32.414, 56.64], ["M9", 40.272, 82.64], ["M9", 40.272, 84.64], ["M9", 40.272, 86.64], ["M9", 40.272, 88.64], ["M9", 40.272, 90.64], ["M9", 40.272, 92.64], ["M9", 40.272, 94.64], ["M9", 40.272, 96.64], ["M9", 32.414, 82.64], ["M9", 32.414, 84.64], ["M9", 32.414, 86.64], ["M9", 32.414, 88.64], ["M9", 32.414, 90.64], ["M9", 32.414, 92.64], ["M9", 32.414, 94.64], ["M9", 32.414, 96.64], ["M9", 40.272, 122.64], ["M9", 40.272, 124.64], ["M9", 40.272, 126.64], ["M9", 40.272, 128.64], ["M9", 40.272, 130.64], ["M9", 40.272, 132.64], ["M9", 40.272, 134.64], ["M9", 40.272, 136.64], ["M9", 32.414, 122.64], ["M9", 32.414, 124.64], ["M9", 32.414, 126.64], ["M9", 32.414, 128.64], ["M9", 32.414, 130.64], ["M9", 32.414, 132.64], ["M9", 32.414, 134.64], ["M9", 32.414, 136.64], ["M9", 79.562, 2.64], ["M9", 79.562, 4.64], ["M9", 79.562, 6.64], ["M9", 79.562, 8.64], ["M9", 79.562, 10.64], ["M9", 79.562, 12.64], ["M9", 79.562, 14.64], ["M9", 79.562, 16.64], ["M9", 71.704, 2.64], ["M9", 71.704, 4.64], ["M9", 71.704, 6.64], ["M9", 71.704, 8.64], ["M9", 71.704, 10.64], ["M9", 71.704, 12.64], ["M9", 71.704, 14.64], ["M9", 71.704, 16.64], ["M9", 79.562, 42.64], ["M9", 79.562, 44.64], ["M9", 79.562, 46.64], ["M9", 79.562, 48.64], ["M9", 79.562, 50.64], ["M9", 79.562, 52.64], ["M9", 79.562, 54.64], ["M9", 79.562, 56.64], ["M9", 71.704, 42.64], ["M9", 71.704, 44.64], ["M9", 71.704, 46.64], ["M9", 71.704, 48.64], ["M9", 71.704, 50.64], ["M9", 71.704, 52.64], ["M9", 71.704, 54.64], ["M9", 71.704, 56.64], ["M9", 79.562, 82.64], ["M9", 79.562, 84.64], ["M9", 79.562, 86.64], ["M9", 79.562, 88.64], ["M9", 79.562, 90.64], ["M9", 79.562, 92.64], ["M9", 79.562, 94.64], ["M9", 79.562, 96.64], ["M9", 71.704, 82.64], ["M9", 71.704, 84.64], ["M9", 71.704, 86.64], ["M9", 71.704, 88.64], ["M9", 71.704, 90.64], ["M9", 71.704, 92.64], ["M9", 71.704, 94.64], ["M9", 71.704, 96.64], ["M9", 79.562, 122.64], ["M9", 79.562, 124.64], ["M9", 79.562, 126.64], ["M9", 79.562, 128.64], ["M9", 79.562, 130.64], ["M9", 79.562, 132.64], ["M9", 79.562, 134.64], ["M9", 79.562, 136.64], ["M9", 71.704, 122.64], ["M9", 71.704, 124.64], ["M9", 71.704, 126.64], ["M9", 71.704, 128.64], ["M9", 71.704, 130.64], ["M9", 71.704, 132.64], ["M9", 71.704, 134.64], ["M9", 71.704, 136.64], ["M9", 126.71, 2.64], ["M9", 126.71, 4.64], ["M9", 126.71, 6.64], ["M9", 126.71, 8.64], ["M9", 126.71, 10.64], ["M9", 126.71, 12.64], ["M9", 126.71, 14.64], ["M9", 126.71, 16.64], ["M9", 118.852, 2.64], ["M9", 118.852, 4.64], ["M9", 118.852, 6.64], ["M9", 118.852, 8.64], ["M9", 118.852, 10.64], ["M9", 118.852, 12.64], ["M9", 118.852, 14.64], ["M9", 118.852, 16.64], ["M9", 110.994, 2.64], ["M9", 110.994, 4.64], ["M9", 110.994, 6.64], ["M9", 110.994, 8.64], ["M9", 110.994, 10.64], ["M9", 110.994, 12.64], ["M9", 110.994, 14.64], ["M9", 110.994, 16.64], ["M9", 126.71, 42.64], ["M9", 126.71, 44.64], ["M9", 126.71, 46.64], ["M9", 126.71, 48.64], ["M9", 126.71, 50.64], ["M9", 126.71, 52.64], ["M9", 126.71, 54.64], ["M9", 126.71, 56.64], ["M9", 118.852, 42.64], ["M9", 118.852, 44.64], ["M9", 118.852, 46.64], ["M9", 118.852, 48.64], ["M9", 118.852, 50.64], ["M9", 118.852, 52.64], ["M9", 118.852, 54.64], ["M9", 118.852, 56.64], ["M9", 110.994, 42.64], ["M9", 110.994, 44.64], ["M9", 110.994, 46.64], ["M9", 110.994, 48.64], ["M9", 110.994, 50.64], ["M9", 110.994, 52.64], ["M9", 110.994, 54.64], ["M9", 110.994, 56.64], ["M9", 126.71, 122.64], ["M9", 126.71, 124.64], ["M9", 126.71, 126.64], ["M9", 126.71, 128.64], ["M9", 126.71, 130.64], ["M9", 126.71, 132.64], ["M9", 126.71, 134.64], ["M9", 126.71, 136.64], ["M9", 118.852, 122.64], ["M9", 118.852, 124.64], ["M9", 118.852, 126.64], ["M9", 118.852, 128.64], ["M9", 118.852, 130.64], ["M9", 118.852, 132.64], ["M9", 118.852, 134.64], ["M9", 118.852, 136.64], ["M9", 110.994, 122.64], ["M9", 110.994, 124.64], ["M9", 110.994, 126.64], ["M9", 110.994, 128.64], ["M9", 110.994, 130.64], ["M9", 110.994, 132.64], ["M9", 110.994, 134.64], ["M9", 110.994, 136.64], ["M9", 166, 2.64], ["M9", 166, 4.64], ["M9", 166, 6.64], ["M9", 166, 8.64], ["M9", 166, 10.64], ["M9", 166, 12.64], ["M9", 166, 14.64], ["M9", 166, 16.64], ["M9", 158.142, 2.64], ["M9", 158.142, 4.64], ["M9", 158.142, 6.64], ["M9", 158.142, 8.64], ["M9", 158.142, 10.64], ["M9", 158.142, 12.64], ["M9", 158.142, 14.64], ["M9", 158.142, 16.64], ["M9", 166, 42.64], ["M9", 166, 44.64], ["M9", 166, 46.64], ["M9", 166, 48.64], ["M9", 166, 50.64], ["M9", 166, 52.64], ["M9", 166, 54.64], ["M9", 166, 56.64], ["M9", 158.142, 42.64], ["M9", 158.142, 44.64], ["M9", 158.142, 46.64], ["M9", 158.142, 48.64], ["M9", 158.142, 50.64], ["M9", 158.142, 52.64], ["M9", 158.142, 54.64], ["M9", 158.142, 56.64], ["M9", 166, 82.64], ["M9", 166, 84.64], ["M9", 166, 86.64], ["M9", 166, 88.64], ["M9", 166, 90.64], ["M9", 166, 92.64], ["M9", 166, 94.64], ["M9", 166, 96.64], ["M9", 158.142, 82.64], ["M9", 158.142, 84.64], ["M9", 158.142, 86.64], ["M9", 158.142, 88.64], ["M9", 158.142, 90.64], ["M9", 158.142, 92.64], ["M9", 158.142, 94.64], ["M9", 158.142, 96.64], ["M9", 166, 122.64], ["M9", 166, 124.64], ["M9", 166, 126.64], ["M9", 166, 128.64], ["M9", 166, 130.64], ["M9", 166, 132.64], ["M9", 166, 134.64], ["M9", 166, 136.64], ["M9", 158.142, 122.64], ["M9", 158.142, 124.64], ["M9", 158.142, 126.64], ["M9", 158.142, 128.64], ["M9", 158.142, 130.64], ["M9", 158.142, 132.64], ["M9", 158.142, 134.64], ["M9", 158.142, 136.64], ["M9", 205.29, 2.64], ["M9", 205.29, 4.64], ["M9", 205.29, 6.64], ["M9", 205.29, 8.64], ["M9", 205.29, 10.64], ["M9", 205.29, 12.64], ["M9", 205.29, 14.64], ["M9", 205.29, 16.64], ["M9", 197.432, 2.64], ["M9", 197.432, 4.64], ["M9", 197.432, 6.64], ["M9", 197.432, 8.64], ["M9", 197.432, 10.64], ["M9", 197.432, 12.64], ["M9", 197.432, 14.64], ["M9", 197.432, 16.64], ["M9", 205.29, 42.64], ["M9", 205.29, 44.64], ["M9", 205.29, 46.64], ["M9", 205.29, 48.64], ["M9", 205.29, 50.64], ["M9", 205.29, 52.64], ["M9", 205.29, 54.64], ["M9", 205.29, 56.64], ["M9", 197.432, 42.64], ["M9", 197.432, 44.64], ["M9", 197.432, 46.64], ["M9", 197.432, 48.64], ["M9", 197.432, 50.64], ["M9", 197.432, 52.64], ["M9", 197.432, 54.64], ["M9", 197.432, 56.64], ["M9", 205.29, 82.64], ["M9", 205.29, 84.64], ["M9", 205.29, 86.64], ["M9", 205.29, 88.64], ["M9", 205.29, 90.64], ["M9", 205.29, 92.64], ["M9", 205.29, 94.64], ["M9", 205.29, 96.64], ["M9", 197.432, 82.64], ["M9", 197.432, 84.64], ["M9", 197.432, 86.64], ["M9", 197.432, 88.64], ["M9", 197.432, 90.64], ["M9", 197.432, 92.64], ["M9", 197.432, 94.64], ["M9", 197.432, 96.64], ["M9", 205.29, 122.64], ["M9", 205.29, 124.64], ["M9", 205.29, 126.64], ["M9", 205.29, 128.64], ["M9", 205.29, 130.64], ["M9", 205.29, 132.64], ["M9", 205.29, 134.64], ["M9", 205.29, 136.64], ["M9", 197.432, 122.64], ["M9", 197.432, 124.64], ["M9", 197.432, 126.64], ["M9", 197.432, 128.64], ["M9", 197.432, 130.64], ["M9", 197.432, 132.64], ["M9", 197.432, 134.64], ["M9", 197.432, 136.64], ["M9", 236.722, 2.64], ["M9", 236.722, 4.64], ["M9", 236.722, 6.64], ["M9", 236.722, 8.64], ["M9", 236.722, 10.64], ["M9", 236.722, 12.64], ["M9", 236.722, 14.64], ["M9", 236.722, 16.64], ["M9", 236.722, 42.64], ["M9", 236.722, 44.64], ["M9", 236.722, 46.64], ["M9", 236.722, 48.64], ["M9", 236.722, 50.64], ["M9", 236.722, 52.64], ["M9", 236.722, 54.64], ["M9", 236.722, 56.64], ["M9", 236.722, 82.64], ["M9", 236.722, 84.64], ["M9", 236.722, 86.64], ["M9", 236.722, 88.64], ["M9", 236.722, 90.64], ["M9", 236.722, 92.64], ["M9", 236.722, 94.64], ["M9", 236.722, 96.64], ["M9", 236.722, 122.64], ["M9", 236.722, 124.64], ["M9", 236.722, 126.64], ["M9", 236.722, 128.64], ["M9", 236.722, 130.64], ["M9", 236.722, 132.64], ["M9", 236.722, 134.64], ["M9", 236.722, 136.64]]
+sources.VSS = [["M9", 19.298, 22.64], ["M9", 19.298, 24.64], ["M9", 19.298, 26.64], ["M9", 19.298, 28.64], ["M9", 19.298, 30.64], ["M9", 19.298, 32.64], ["M9", 19.298, 34.64], ["M9", 19.298, 36.64], ["M9", 11.44, 22.64], ["M9", 11.44, 24.64], ["M9", 11.44, 26.64], ["M9", 11.44, 28.64], ["M9", 11.44, 30.64], ["M9", 11.44, 32.64], ["M9", 11.44, 34.64], ["M9", 11.44, 36.64], ["M9", 19.298, 62.64], ["M9", 19.298, 64.64], ["M9", 19.298, 66.64], ["M9", 19.298, 68.64], ["M9", 19.298, 70.64], ["M9", 19.298, 72.64], ["M9", 19.298, 74.64], ["M9", 19.298, 76.64], ["M9", 11.44, 62.64], ["M9", 11.44, 64.64], ["M9", 11.44, 66.64], ["M9", 11.44, 68.64], ["M9", 11.44, 70.64], ["M9", 11.44, 72.64], ["M9", 11.44, 74.64], ["M9", 11.44, 76.64], ["M9", 19.298, 102.64], ["M9", 19.298, 104.64], ["M9", 19.298, 106.64], ["M9", 19.298, 108.64], ["M9", 19.298, 110.64], ["M9", 19.298, 112.64], ["M9", 19.298, 114.64], ["M9", 19.298, 116.64], ["M9", 11.44, 102.64], ["M9", 11.44, 104.64], ["M9", 11.44, 106.64], ["M9", 11.44, 108.64], ["M9", 11.44, 110.64], ["M9", 11.44, 112.64], ["M9", 11.44, 114.64], ["M9", 11.44, 116.64], ["M9", 19.298, 142.64], ["M9", 19.298, 144.64], ["M9", 19.298, 146.64], ["M9", 19.298, 148.64], ["M9", 11.44, 142.64], ["M9", 11.44, 144.64], ["M9", 11.44, 146.64], ["M9", 11.44, 148.64], ["M9", 66.446, 22.64], ["M9", 66.446, 24.64], ["M9", 66.446, 26.64], ["M9", 66.446, 28.64], ["M9", 66.446, 30.64], ["M9", 66.446, 32.64], ["M9", 66.446, 34.64], ["M9", 66.446, 36.64], ["M9", 58.588, 22.64], ["M9", 58.588, 24.64], ["M9", 58.588, 26.64], ["M9", 58.588, 28.64], ["M9", 58.588, 30.64], ["M9", 58.588, 32.64], ["M9", 58.588, 34.64], ["M9", 58.588, 36.64], ["M9", 66.446, 62.64], ["M9", 66.446, 64.64], ["M9", 66.446, 66.64], ["M9", 66.446, 68.64], ["M9", 66.446, 70.64], ["M9", 66.446, 72.64], ["M9", 66.446, 74.64], ["M9", 66.446, 76.64], ["M9", 58.588, 62.64], ["M9", 58.588, 64.64], ["M9", 58.588, 66.64], ["M9", 58.588, 68.64], ["M9", 58.588, 70.64], ["M9", 58.588, 72.64], ["M9", 58.588, 74.64], ["M9", 58.588, 76.64], ["M9", 66.446, 102.64], ["M9", 66.446, 104.64], ["M9", 66.446, 106.64], ["M9", 66.446, 108.64], ["M9", 66.446, 110.64], ["M9", 66.446, 112.64], ["M9", 66.446, 114.64], ["M9", 66.446, 116.64], ["M9", 58.588, 102.64], ["M9", 58.588, 104.64], ["M9", 58.588, 106.64], ["M9", 58.588, 108.64], ["M9", 58.588, 110.64], ["M9", 58.588, 112.64], ["M9", 58.588, 114.64], ["M9", 58.588, 116.64], ["M9", 66.446, 142.64], ["M9", 66.446, 144.64], ["M9", 66.446, 146.64], ["M9", 66.446, 148.64], ["M9", 58.588, 142.64], ["M9", 58.588, 144.64], ["M9", 58.588, 146.64], ["M9", 58.588, 148.64], ["M9", 105.736, 22.64], ["M9", 105.736, 24.64], ["M9", 105.736, 26.64], ["M9", 105.736, 28.64], ["M9", 105.736, 30.64], ["M9", 105.736, 32.64], ["M9", 105.736, 34.64], ["M9", 105.736, 36.64], ["M9", 97.878, 22.64], ["M9", 97.878, 24.64], ["M9", 97.878, 26.64], ["M9", 97.878, 28.64], ["M9", 97.878, 30.64], ["M9", 97.878, 32.64], ["M9", 97.878, 34.64], ["M9", 97.878, 36.64], ["M9", 105.736, 62.64], ["M9", 105.736, 64.64], ["M9", 105.736, 66.64], ["M9", 105.736, 68.64], ["M9", 105.736, 70.64], ["M9", 105.736, 72.64], ["M9", 105.736, 74.64], ["M9", 105.736, 76.64], ["M9", 97.878, 62.64], ["M9", 97.878, 64.64], ["M9", 97.878, 66.64], ["M9", 97.878, 68.64], ["M9", 97.878, 70.64], ["M9", 97.878, 72.64], ["M9", 97.878, 74.64], ["M9", 97.878, 76.64], ["M9", 105.736, 102.64], ["M9", 105.736, 104.64], ["M9", 105.736, 106.64], ["M9", 105.736, 108.64], ["M9", 105.736, 110.64], ["M9", 105.736, 112.64], ["M9", 105.736, 114.64], ["M9", 105.736, 116.64], ["M9", 97.878, 102.64], ["M9", 97.878, 104.64], ["M9", 97.878, 106.64], ["M9", 97.878, 108.64], ["M9", 97.878, 110.64], ["M9", 97.878, 112.64], ["M9", 97.878, 114.64], ["M9", 97.878, 116.64], ["M9", 105.736, 142.64], ["M9", 105.736, 144.64], ["M9", 105.736, 146.64], ["M9", 105.736, 148.64], ["M9", 97.878, 142.64], ["M9", 97.878, 144.64], ["M9", 97.878, 146.64], ["M9", 97.878, 148.64], ["M9", 145.026, 22.64], ["M9", 145.026, 24.64], ["M9", 145.026, 26.64], ["M9", 145.026, 28.64], ["M9", 145.026, 30.64], ["M9", 145.026, 32.64], ["M9", 145.026, 34.64], ["M9", 145.026, 36.64], ["M9", 137.168, 22.64], ["M9", 137.168, 24.64], ["M9", 137.168, 26.64], ["M9", 137.168, 28.64], ["M9", 137.168, 30.64], ["M9", 137.168, 32.64], ["M9", 137.168, 34.64], ["M9", 137.168, 36.64], ["M9", 145.026, 62.64], ["M9", 145.026, 64.64], ["M9", 145.026, 66.64], ["M9", 145.026, 68.64], ["M9", 145.026, 70.64], ["M9", 145.026, 72.64], ["M9", 145.026, 74.64], ["M9", 145.026, 76.64], ["M9", 137.168, 62.64], ["M9", 137.168, 64.64], ["M9", 137.168, 66.64], ["M9", 137.168, 68.64], ["M9", 137.168, 70.64], ["M9", 137.168, 72.64], ["M9", 137.168, 74.64], ["M9", 137.168, 76.64], ["M9", 145.026, 102.64], ["M9", 145.026, 104.64], ["M9", 145.026, 106.64], ["M9", 145.026, 108.64], ["M9", 145.026, 110.64], ["M9", 145.026, 112.64], ["M9", 145.026, 114.64], ["M9", 145.026, 116.64], ["M9", 137.168, 102.64], ["M9", 137.168, 104.64], ["M9", 137.168, 106.64], ["M9", 137.168, 108.64], ["M9", 137.168, 110.64], ["M9", 137.168, 112.64], ["M9", 137.168, 114.64], ["M9", 137.168, 116.64], ["M9", 145.026, 142.64], ["M9", 145.026, 144.64], ["M9", 145.026, 146.64], ["M9", 145.026, 148.64], ["M9", 137.168, 142.64], ["M9", 137.168, 144.64], ["M9", 137.168, 146.64], ["M9", 137.168, 148.64], ["M9", 184.316, 22.64], ["M9", 184.316, 24.64], ["M9", 184.316, 26.64], ["M9", 184.316, 28.64], ["M9", 184.316, 30.64], ["M9", 184.316, 32.64], ["M9", 184.316, 34.64], ["M9", 184.316, 36.64], ["M9", 176.458, 22.64], ["M9", 176.458, 24.64], ["M9", 176.458, 26.64], ["M9", 176.458, 28.64], ["M9", 176.458, 30.64], ["M9", 176.458, 32.64], ["M9", 176.458, 34.64], ["M9", 176.458, 36.64], ["M9", 184.316, 62.64], ["M9", 184.316, 64.64], ["M9", 184.316, 66.64], ["M9", 184.316, 68.64], ["M9", 184.316, 70.64], ["M9", 184.316, 72.64], ["M9", 184.316, 74.64], ["M9", 184.316, 76.64], ["M9", 176.458, 62.64], ["M9", 176.458, 64.64], ["M9", 176.458, 66.64], ["M9", 176.458, 68.64], ["M9", 176.458, 70.64], ["M9", 176.458, 72.64], ["M9", 176.458, 74.64], ["M9", 176.458, 76.64], ["M9", 184.316, 102.64], ["M9", 184.316, 104.64], ["M9", 184.316, 106.64], ["M9", 184.316, 108.64], ["M9", 184.316, 110.64], ["M9", 184.316, 112.64], ["M9", 184.316, 114.64], ["M9", 184.316, 116.64], ["M9", 176.458, 102.64], ["M9", 176.458, 104.64], ["M9", 176.458, 106.64], ["M9", 176.458, 108.64], ["M9", 176.458, 110.64], ["M9", 176.458, 112.64], ["M9", 176.458, 114.64], ["M9", 176.458, 116.64], ["M9", 184.316, 142.64], ["M9", 184.316, 144.64], ["M9", 184.316, 146.64], ["M9", 184.316, 148.64], ["M9", 176.458, 142.64], ["M9", 176.458, 144.64], ["M9", 176.458, 146.64], ["M9", 176.458, 148.64], ["M9", 223.606, 22.64], ["M9", 223.606, 24.64], ["M9", 223.606, 26.64], ["M9", 223.606, 28.64], ["M9", 223.606, 30.64], ["M9", 223.606, 32.64], ["M9", 223.606, 34.64], ["M9", 223.606, 36.64], ["M9", 215.748, 22.64], ["M9", 215.748, 24.64], ["M9", 215.748, 26.64], ["M9", 215.748, 28.64], ["M9", 215.748, 30.64], ["M9", 215.748, 32.64], ["M9", 215.748, 34.64], ["M9", 215.748, 36.64], ["M9", 223.606, 62.64], ["M9", 223.606, 64.64], ["M9", 223.606, 66.64], ["M9", 223.606, 68.64], ["M9", 223.606, 70.64], ["M9", 223.606, 72.64], ["M9", 223.606, 74.64], ["M9", 223.606, 76.64], ["M9", 215.748, 62.64], ["M9", 215.748, 64.64], ["M9", 215.748, 66.64], ["M9", 215.748, 68.64], ["M9", 215.748, 70.64], ["M9", 215.748, 72.64], ["M9", 215.748, 74.64], ["M9", 215.748, 76.64], ["M9", 223.606, 102.64], ["M9", 223.606, 104.64], ["M9", 223.606, 106.64], ["M9", 223.606, 108.64], ["M9", 223.606, 110.64], ["M9", 223.606, 112.64], ["M9", 223.606, 114.64], ["M9", 223.606, 116.64], ["M9", 215.748, 102.64], ["M9", 215.748, 104.64], ["M9", 215.748, 106.64], ["M9", 215.748, 108.64], ["M9", 215.748, 110.64], ["M9", 215.748, 112.64], ["M9", 215.748, 114.64], ["M9", 215.748, 116.64], ["M9", 223.606, 142.64], ["M9", 223.606, 144.64], ["M9", 223.606, 146.64], ["M9", 223.606, 148.64], ["M9", 215.748, 142.64], ["M9", 215.748, 144.64], ["M9", 215.748, 146.64], ["M9", 215.748, 148.64]]
