@@ -39,6 +39,125 @@ foreach tap [$block getInsts] {
   $tap setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
+# The tree builder hands each leaf the registers of one region of its H-tree. Where that region
+# lies over an array, the leaf is legalised beside the array, and on the closing layout one leaf
+# of a miss entry's tree reached registers 77 um away (71.5 ps of clock slew at TT, against 60).
+# Each register far from its leaf moves to the nearest leaf of the same tree and depth, which
+# keeps its count of buffers from the root.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+proc tree_buffer {inst} {
+  if {$inst eq {}} {
+    return 0
+  }
+  expr {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]}
+}
+proc pin_at {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set leaf_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![tree_buffer $inst]} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [tree_buffer [$iterm getInst]]} {
+      set leaf 0
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  set depth 0
+  set net [[$inst findITerm A] getNet]
+  while {[tree_buffer [driver_of $net]]} {
+    incr depth
+    set net [[[driver_of $net] findITerm A] getNet]
+  }
+  dict lappend leaf_groups "[$net getName] $depth" $inst
+}
+
+set units [$block getDbUnitsPerMicron]
+set far_register [expr {30 * $units}]
+set least_gain [expr {10 * $units}]
+set leaf_fanout 24
+set regrouped 0
+set longest_before 0
+set longest_after 0
+dict for {group leaves} $leaf_groups {
+  set load [dict create]
+  set place [dict create]
+  set sinks {}
+  foreach leaf $leaves {
+    set pins {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend pins $iterm
+      }
+    }
+    dict set load $leaf [llength $pins]
+    dict set place $leaf [pin_at [$leaf findITerm Y]]
+    foreach iterm $pins {
+      lappend sinks [list $iterm $leaf]
+    }
+  }
+  foreach sink $sinks {
+    lassign $sink iterm leaf
+    set at [pin_at $iterm]
+    set now [distance $at [dict get $place $leaf]]
+    set longest_before [expr {max($longest_before, $now)}]
+    if {$now <= $far_register} {
+      set longest_after [expr {max($longest_after, $now)}]
+      continue
+    }
+    set best $leaf
+    set best_distance $now
+    foreach other $leaves {
+      set there [distance $at [dict get $place $other]]
+      if {$there < $best_distance && [dict get $load $other] < $leaf_fanout} {
+        set best $other
+        set best_distance $there
+      }
+    }
+    if {$best ne $leaf && $best_distance < $now - $least_gain} {
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      dict incr load $leaf -1
+      dict incr load $best
+      incr regrouped
+    } else {
+      set best_distance $now
+    }
+    set longest_after [expr {max($longest_after, $best_distance)}]
+  }
+
+  # a leaf left without registers is taken out
+  foreach leaf $leaves {
+    if {[dict get $load $leaf] == 0} {
+      set net [[$leaf findITerm Y] getNet]
+      foreach iterm [$leaf getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $net
+    }
+  }
+}
+utl::info FLW 924 [format "%d registers moved to a nearer leaf of their tree, longest leaf reach %.1f um before, %.1f um after" \
+  $regrouped [expr {double($longest_before) / $units}] [expr {double($longest_after) / $units}]]
+
 # Each array's clock pin (25 fF) loads a leaf like fifty flops, which made the first trial
 # clock the arrays about 110 ps after their registers. Each array gets a leaf buffer of its own
 # instead, beside its clock pin, fed from the net above the leaf of the nearest register.

@@ -51,11 +51,22 @@ foreach inst [$block getInsts] {
 }
 
 # Sign-off limits clock slew to 60 ps at TT and every pin to its Liberty limit. A pin over
-# either, with 3 ps to spare on clocks, gets its driver's fastest flavour, which keeps the
-# driver's footprint and every wire. On the closing layout seven clock pins behind one gate
-# were at 71 ps at TT and two data pins at 327 ps at SS.
-set_max_transition 57 -clock_path [all_clocks]
+# either gets its driver's fastest flavour, which keeps the driver's footprint and every wire.
+# On the closing layout seven clock pins behind one gate were at 71 ps at TT and two data pins
+# at 327 ps at SS. report_check_types listed none of those clock pins under a clock-path limit,
+# so register clock pins are read one by one. Their slowest slew here read 75.8 ps where
+# sign-off's TT figure was 71.5, so 60 ps here stands for about 57 at sign-off.
 set slow_drivers {}
+set clock_slew_limit 60
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver ne ""} {
+      lappend slow_drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+}
+utl::info FLW 950 "[llength [lsort -unique $slow_drivers]] drivers of register clock pins over $clock_slew_limit ps"
 foreach corner $::env(CORNERS) {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -corner $corner
