@@ -100,8 +100,8 @@ First review
      - Rows, gap and north band take 112 um and the south band the rest, 34
        to 38 um.
      - placement run (placed utilization 53.9 % in a core 145.26 um
-       high), floorplan check in CI, closing run (finished utilization
-       53.2 %)
+       high), floorplan check in CI, final run of the record "Clock slew
+       at the leaves of the gated trees" (finished utilization 53.2 %)
      - passed
    * - R10
      - The walk step's 64-bit add and residue check came to about 1,250 ps
@@ -109,9 +109,9 @@ First review
      - medium
      - The sum is registered and its residue checked in the next stage, beside
        the lockstep compare. The request still leaves at edge 4.
-     - closing run (extracted timing at SS), ``test=workload`` (walk step
+     - final run (extracted timing at SS), ``test=workload`` (walk step
        figure, 5 cycles)
-     - passed (routed at SS with +4.3 ps of setup slack, walk step 5
+     - passed (routed at SS with +8.3 ps of setup slack, walk step 5
        cycles)
 
 The review also checked and found sound the south pin count and pitch, the
@@ -120,7 +120,8 @@ and SRAM-read stages at SS, the port budgets, the port-register skew, the
 drop at the planned bump pitch and strap cover, the 3-bit L2 id for six slots,
 and the cell and SLVT estimates. The drop was not borne out by the first
 layout, whose M8 stopped at every array (6.74 % on ``VDD``). With M8 carried
-across the array field the closing run measured 1.16 % on ``VDD`` and 1.60 % on ``VSS``. The first synthesis has since put the cells
+across the array field the final run measured 1.17 % on ``VDD`` and 1.60 %
+on ``VSS``. The first synthesis has since put the cells
 below the estimate at every legal size, and the design takes six walk slots
 (design specification, section Size).
 
@@ -150,7 +151,8 @@ A second review of the plan worked through hazards that cross the units.
        with three of walker B's flops removed. On the globally routed
        database at six slots, after repair, it passed with 8,214 and 8,348
        cells and 1,292 flops in each walker (``make check-walkers``). On the
-       closing run's final database it passed with 8,173 and 8,416 cells and 1,292 flops in each walker.
+       final run's database it passed with 8,167 and 8,412 cells and 1,292
+       flops in each walker.
      - passed
    * - 2
      - A lookup already in the pipeline when a purge is accepted misses and

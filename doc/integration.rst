@@ -178,9 +178,9 @@ layout by ``scripts/power_sources.py`` to ``signoff/power_sources.toml``.
 
 The budget is 2 % static drop at the sensor's 0.5 mW. At the 0.7 V of the
 typical corner that is 14 mV at about 0.71 mA, so the path from the bump to
-the sensor's supply pins may have at most about 20 ohm. The closing run
-measured 0.075 % (0.53 mV) on ``VDD_SNS`` with the bump taken as an ideal
-source. The package must bring ``VDD_SNS`` to that bump from a source separate
+the sensor's supply pins may have at most about 20 ohm. The final run
+(record "Clock slew at the leaves of the gated trees") measured 0.075 %
+(0.53 mV) on ``VDD_SNS`` with the bump taken as an ideal source. The package must bring ``VDD_SNS`` to that bump from a source separate
 from the core's ``VDD``, at the same voltage, and its own drop adds to the
 block's.
 
@@ -225,6 +225,12 @@ before a core reset cannot be taken for the answer to the access that the APB
 side sends again after it. The block is not specified for function with a
 slower ``clk``.
 
+On the final layout, ``make clock-report`` gives ``clk`` an insertion delay of
+248 to 328 ps at SS (mean 293 ps) and 151 to 220 ps at FF (mean 186 ps)
+across its 6,358 registers, and the arrays are clocked between 13 ps before
+and 37 ps after that mean at SS. The port registers lie within 39.2 ps of
+their mean at SS, 33.5 ps at TT and 30.4 ps at FF in the final run's sign-off.
+
 Scan
 ----
 
@@ -244,4 +250,6 @@ Static drop in the block is held to 2.5 % on ``VDD`` and ``VSS`` and 2 % on
 and macro pins. The drop of the package and of any chip-level network above
 the bumps adds to this. The chip's own budget must therefore leave the block
 its full share below the bumps and hold the drop above them to what remains
-of the chip's limit.
+of the chip's limit. The final run measured 1.17 % (8.2 mV) on ``VDD`` and
+1.60 % (11.2 mV) on ``VSS`` at the workload's 128.4 mW at TT, with each
+array drawing the power that the specification gives it on top of its model.

@@ -170,3 +170,23 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0 (router and deck)
      - 35,428
      - closing_signoff.rst
+   * - leaves regrouped after the tree, closing layout's placed database
+     - global route (4 threads)
+     - 6
+     - 0 (worst slack +10.1)
+     - 0
+     - 1,050 hold buffers after the tree, 140 in global route
+     - 0
+     - not run
+     - 35,428
+     - clock_slew.rst
+   * - final layout, ``make signoff`` from synthesis
+     - GDS, whole sign-off run recorded, ``SIGNOFF PASS``
+     - 6
+     - 0 (worst slack +8.3)
+     - 0
+     - +4.3 at FF
+     - 0
+     - 0 (router and deck)
+     - 35,428
+     - clock_slew.rst
