@@ -190,3 +190,13 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0 (router and deck)
      - 35,428
      - clock_slew.rst
+   * - release 1.0, ``make signoff`` on a clean clone, then ``--release``
+     - GDS, whole sign-off run and release run, ``SIGNOFF PASS``
+     - 6
+     - 0 (worst slack +8.3)
+     - 0
+     - +4.3 at FF
+     - 0
+     - 0 (router and deck)
+     - 35,428
+     - release.rst
