@@ -68,7 +68,10 @@ each back. It ended with exit status 0 after 471 s::
    views: every read-back check passed (gds abstract model netlist parasitics)
 
 ``make final-picture`` drew a layout picture identical byte for byte to the
-committed ``runs/layout.png``.
+committed ``runs/layout.png``. Its log warned that the sensor's LEF macro was
+not found. KLayout looks for a relative LEF path beside the DEF, so the
+picture script now passes absolute paths, and ``runs/layout.png`` was redrawn
+from the released database with the sensor's own outline and pins.
 
 Figures
 -------

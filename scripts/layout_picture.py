@@ -5,7 +5,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, picture = sys.argv[1], sys.argv[2]
-lefs = sys.argv[3:]
+# KLayout looks for a relative LEF path beside the DEF, which would miss the sensor's view.
+lefs = [os.path.abspath(path) for path in sys.argv[3:]]
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
