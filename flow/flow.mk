@@ -75,7 +75,7 @@ $(FLOW_KEYS)/eco.key: FORCE
 	@$(FLOW_KEY) eco $@ flow/eco_parasitics.tcl flow/eco.tcl FLOW_CONSTRAINTS TYPICAL_LIB_FILES $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
 
 $(FLOW_KEYS)/final.key: FORCE
-	@$(FLOW_KEY) final $@ $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
+	@$(FLOW_KEY) final $@ flow/stream_out.py $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
 
 # synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_KEYS)/synth.key
@@ -112,9 +112,10 @@ $(ROUTED_ODB): $(DETAILED_ROUTED_ODB) $(FLOW_KEYS)/eco.key
 	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco CORNERS='slow typical fast'
 	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# density fill, final report and GDS
+# density fill, final report and GDS, the stream written again without the dates of the run
 $(FINAL_GDS): $(ROUTED_ODB) $(FLOW_KEYS)/final.key
 	$(FLOW_ORFS) do-finish do-gds
+	$${PYTHON_EXE:-python3} flow/stream_out.py $@
 
 # continuous integration: global placement held to both modes' constraints, its macros and supplies
 ci-flow: $(GLOBAL_PLACED_ODB)
