@@ -32,8 +32,10 @@ views are built, not kept in the repository.
        positions on the north and south edges, and the ``VDD``, ``VSS`` and
        ``VDD_SNS`` straps on M9 as pins. Obstructions cover M1 to M8 over the
        block. M9 holds nothing but the supply pins.
-   * - ``pickaxe_mmu_SS.lib``, ``pickaxe_mmu_TT.lib``, ``pickaxe_mmu_FF.lib``
-     - Timing models of the routed block, one for each corner.
+   * - ``pickaxe_mmu_SS_early.lib``, ``pickaxe_mmu_SS_late.lib`` and the
+       same for TT and FF
+     - Timing models of the routed block, an early and a late library for
+       each corner.
    * - ``pickaxe_mmu.v``
      - The final netlist, one flat module without supply ports. The walkers'
        cells keep the prefixes ``u_walk.u_walker_a/`` and
@@ -52,41 +54,105 @@ views are built, not kept in the repository.
      - Behavioural models of the arrays, whose LEF and Liberty come with the
        kit.
 
-Each timing model is written by OpenSTA's ``write_timing_model`` in a session
-of its own, from the final database with parasitics extracted for that corner
-and with the ``func`` constraints. Two kinds of line in those constraints are
-left out for the models. The driving cell on the clock ports would be counted
-into every arc, and the top brings its own drivers. The case analysis on
-``scan_en`` would leave that port without arcs.
+Timing models
+~~~~~~~~~~~~~
 
-Every input has a setup and a hold arc against ``clk`` or ``pclk``, every
-output has an arc from its clock with a table over the load, and every pin
-has its capacitance. ``rst_n`` and ``presetn`` have a setup arc only, because
-the constraints exempt them from hold at their reset synchronizers, and each
-has a combinational arc to the ready outputs that it clears. The 16 outputs
-that the netlist ties low have no arc. ``clk`` and ``pclk`` carry the shortest
-and the longest insertion delay of their trees. The cell's area is the
+Each corner has two timing models of the routed block, an early library for
+the shortest paths and a late library for the longest. Both are written by
+``flow/views_timing.tcl`` in an OpenROAD session of their own, from the final
+database with parasitics extracted for that corner. The session reads the
+``func`` constraints for their clocks, the propagation of the built tree and
+the block's derates, 5 % early and late on cells and nets and 10 % on the
+arrays and the sensor. It sets aside their port delays, exceptions, clock
+uncertainty, drivers, loads and case analysis, which belong to the top that
+reads the models. It then times the flat block with an ideal ramp on every
+input at each index of the tables, so that every arc holds the block's own
+derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - pin
+     - arcs, in both libraries unless stated
+   * - input
+     - Setup and hold against each clock whose registers the input reaches,
+       over the clock pin's slew and the input's slew (5 to 160 ps). The
+       setup value comes from the latest path, with the capture clock at its
+       earliest, and the hold value from the earliest path, with the capture
+       clock at its latest.
+   * - output
+     - Clock to output from each clock that launches it, over the clock pin's
+       slew and the load outside the block (1.44 to 92.16 fF). The early
+       library holds the earliest arrival and the smallest transition, the
+       late library the latest arrival and the largest transition.
+   * - ``rst_n``, ``presetn``
+     - As inputs, against ``clk`` and ``pclk``, and besides a combinational
+       arc to the ready outputs that each clears (``itlb_req_ready``,
+       ``dtlb_req_ready``, ``hint_req_ready`` and ``apb_pready``), earliest in
+       the early library and latest in the late one.
+   * - ``clk``, ``pclk``
+     - The earliest and the latest arrival at the clock's registers and
+       arrays, as minimum and maximum clock tree path over the pin's slew.
+
+The 16 outputs that the netlist ties low have no arc. An output pin has no
+capacitance, since the block's wire to it is inside its tables. An input pin
+has the whole capacitance of its net inside the block in the late library.
+A driver outside the block sees the far part of that net behind the wire's
+resistance, so a lumped load delays it more than the net does. In the early
+library the pin has the lumped load that brings an edge from the
+constraints' driving cell, ``BUFx2_ASAP7_75t_R``, to the net's first cell as
+early as the net with its parasitics does. A stronger driver sees less of the
+net, so its delay into the early load is longer than on the block, and hold
+at the inputs is that much better through the model than on the block. In a
+trial with ``BUFx12f_ASAP7_75t_R`` at every input it was up to 2.6 ps better
+at SS (record "Timing views against the flat block"). Clock pins have short
+nets and take the whole capacitance, the smaller of rise and fall in the
+early library and the larger in the late one. The cell's area is the
 block's outline, and its supplies are pg_pins.
 
-The models hold neither the on-chip derates nor the clock uncertainty of the
-block's constraints, which ``write_timing_model`` sets aside. A top that
-times the block through them adds its own. With ideal clocks at the top,
-OpenSTA takes the block's insertion delay out of its arcs by the clock pins'
-insertion arcs. Once the top's clocks are propagated, the arcs count as they
-stand.
+OpenSTA keeps only the first of two arcs of one type between the same two
+pins, so one library cannot hold both an earliest and a latest clock-to-output
+arc. In a trial with both, OpenSTA timed setup at the outputs through the
+early arc, up to 68 ps better than the flat block (record "Timing views
+against the flat block"). The models are therefore
+an early and a late library, which a top reads with ``read_liberty -min`` and
+``read_liberty -max`` at each corner, or with ``define_scene -liberty_min`` and
+``-liberty_max``. OpenSTA then times hold through the early library and setup
+through the late one, and loads each input pin with the capacitance of the
+library of its path. Read alone, the late library gives hold at the outputs
+from the latest arrival. The model read-back check below shows the reading.
 
-The clock-to-output tables hold the latest arrival at each output, and
-OpenSTA reads them for hold at the top as well. The earliest arrival comes
-sooner by the spread of the clock tree and of the paths to that output, so a
-top's hold checks on the block's outputs need a margin for it.
+A top that times the block through the models adds three things. It sets
+its own clock uncertainty, since the models carry none. It sets its own
+derates on its own cells and nets. It keeps its derates off the block's arcs,
+which hold the block's derates already, with a derate of 1 on the model::
+
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */pickaxe_mmu]
+   set_timing_derate -late -cell_delay 1.0 [get_lib_cells */pickaxe_mmu]
+   set_timing_derate -early -cell_check 1.0 [get_lib_cells */pickaxe_mmu]
+   set_timing_derate -late -cell_check 1.0 [get_lib_cells */pickaxe_mmu]
+
+The arcs count from the clock's edge at the block's pins, so the top times
+with propagated clocks. With ideal clocks OpenSTA takes the block's insertion
+delay out of the arcs by the clock pins' insertion arcs.
+
+The models serve scan shift as they are. Their arcs were written with
+``scan_en`` free, so ``scan_in`` and ``scan_out`` have their shift paths, and
+a top in shift holds ``scan_en`` at 1 by case analysis, which leaves the
+arcs of the scan pins as they are and only stops those of ``scan_en``. The
+shift clocks' periods come from the top's ``shift`` constraints.
 
 The array timing inside the models rests on the fakeram models, which exist
 only at the typical corner, so the SS and FF models are estimates for every
 arc that passes through an array. The block's own sign-off doubles the
-derate of these arcs for that reason, and the models carry no derate at all.
+derate of these arcs for that reason, and the models carry that derate.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 parasitics under the names of sign-off's corners.
+
+Written constraints
+~~~~~~~~~~~~~~~~~~~
 
 Each constraint file is written by OpenSTA's ``write_sdc`` in a session of its
 own, on the final database with the TT parasitics. The session reads the
@@ -98,11 +164,42 @@ port delays name the clock pin of the register nearest that mean on the TT
 tree as their reference pin. A reader times that pin's latency at its own
 corner. Sign-off reads the constraints at each corner anew and picks the
 register nearest that corner's mean. At SS and FF that register lies up to 3
-ps from this one, and the port slacks differ by as much. The files give times
-in picoseconds and capacitances in femtofarads, the units of the kit's
-Liberty, and carry no ``set_units`` line, so the kit's Liberty must be read
-first. The derates on the arrays and the sensor name their cells in any
-library, so one file serves every corner.
+ps from this one, and the port slacks differ by as much. Each file begins
+with the constraints' own ``set_units`` line, times in picoseconds and
+capacitances in femtofarads. The derates on the arrays and the sensor name
+their cells in any library, so one file serves every corner.
+
+Models against the flat block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparison check times every signal port of the block at SS and FF in
+both modes twice, once through the two models of the corner in a top of the
+same ports and once through the final netlist with its SPEF, and prints the
+difference of the worst setup and hold slack port by port, into
+``build/views_compare``, and the range of differences for each interface.
+Both timings read the same constraints, the mode's written file with its
+clocks propagated. The written port delays count from a register's clock pin,
+which the model does not have, so both timings read each of them as a number,
+the budget plus that pin's clock arrival on the flat block at the corner, late
+for a longest delay and early for a shortest, as OpenSTA takes the reference
+pin. On the flat block these numbers give the slacks of the written file to
+within 0.001 ps, except at the ports that an exception with
+``-ignore_clock_latency`` names, where OpenSTA drops the reference pin's
+latency. The four exceptions that name pins inside the block are left out of
+both timings. The reset inputs have no budget of their own, so both timings
+give them one of 0 ps at the mean arrival of their clock. In ``shift``,
+``scan_en`` stays free in both, since OpenSTA stops the clock at every gate
+whose test enable is held at 1 on the flat block, and the model's scan ports
+are timed once more with ``scan_en`` held at 1 and must keep their slacks.
+The models carry the block's derates, and the top's derates in the ``func``
+file stay on the ports' drivers with the model's own derate set to 1, as
+above.
+
+A model passes when no port's slack through it is more than 1 ps better than
+on the flat block and none is more than 10 ps worse.
+
+Sensor views
+~~~~~~~~~~~~
 
 The sensor views travel with the block because the block's netlist and GDS
 instantiate ``td_sensor`` as a black box. They are a LEF abstract of the
@@ -113,6 +210,9 @@ stub with the same pins for tools that need the cell defined. The stub is
 written from the sensor's Liberty. The behavioural model reads its readings
 from the bench-side package ``td_sensor_stimulus``, which comes with it. The
 three Liberty models carry one set of figures.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
 
 ``make views`` ends with the read-back checks below, and ``make views-check``
 runs them alone. ``make views-check-broken`` breaks one view at a time in a
@@ -133,15 +233,26 @@ copy under ``build/views_broken`` and shows that its check fails.
    * - LEF and Liberty
      - OpenROAD, both macros in an empty design
      - Signal pins on M4 to M7 reaching the outline, supply pins on M8 or M9,
-       and obstructions on M1 to M8. At each corner the Liberty has the
-       abstract's signal pins with their directions, a capacitance and the
-       arcs above. The sensor's abstract and Liberty have the same pins.
+       and obstructions on M1 to M8. At each corner both libraries have the
+       abstract's signal pins with their directions, a capacitance at every
+       input and the arcs above. The sensor's abstract and Liberty have the
+       same pins.
    * - Liberty
+     - OpenSTA, the early library by ``-min`` and the late one by ``-max``
+     - At each corner, on a wrapper with ideal ports at the tables' third
+       slew and load and a top's derate of 5 % kept off the model, the setup
+       of ``itlb_req_valid`` and ``apb_psel`` equals the late library's
+       number, their hold the early library's, the latest clock-to-output of
+       ``itlb_rsp_valid`` and ``apb_pslverr`` the late library's and the
+       earliest the early library's, and the same for the path from
+       ``rst_n`` to ``itlb_req_ready``, in the picoseconds and femtofarads of
+       the constraints. With the derate left on the model, the latest
+       clock-to-output moves.
+   * - models against the flat block
      - OpenSTA
-     - At each corner, on a wrapper with ideal ports, the setup and hold of
-       ``itlb_req_valid`` and ``apb_psel`` and the clock-to-output delay of
-       ``itlb_rsp_valid`` and ``apb_pslverr`` equal the Liberty's numbers, in
-       the picoseconds and femtofarads of the constraints.
+     - As described above, at SS and FF in both modes: no port's slack
+       through the models more than 1 ps better than on the flat block or
+       more than 10 ps worse.
    * - netlist
      - Yosys, Verilator
      - Yosys links it with the cells' Liberty, the array models and the

@@ -7,7 +7,7 @@ VIEWS_THREADS ?= 4
 VIEWS_KIT = $(FLOW_HOME)/platforms/asap7
 
 VIEWS_BLOCK = pickaxe_mmu.gds pickaxe_mmu.lef pickaxe_mmu.v pickaxe_mmu_func.sdc pickaxe_mmu_shift.sdc \
-	$(foreach corner,$(VIEWS_CORNERS),pickaxe_mmu_$(corner).lib pickaxe_mmu_$(corner).spef)
+	$(foreach corner,$(VIEWS_CORNERS),pickaxe_mmu_$(corner)_early.lib pickaxe_mmu_$(corner)_late.lib pickaxe_mmu_$(corner).spef)
 VIEWS_SENSOR = td_sensor.lef td_sensor_ss.lib td_sensor_tt.lib td_sensor_ff.lib \
 	td_sensor_model.sv td_sensor_stimulus.sv td_sensor_stub.v
 VIEWS_ARRAYS = fakeram_256x64_model.sv fakeram7_128x64_model.sv
@@ -45,8 +45,8 @@ $(VIEWS_DIR)/pickaxe_mmu.lef: $(VIEWS_SOURCE)/6_final.gds flow/views_abstract.tc
 	mkdir -p $(@D)
 	VIEWS_ODB=$(VIEWS_SOURCE)/6_final.odb VIEWS_LEF=$@ openroad -no_init -no_splash -threads 1 -exit flow/views_abstract.tcl
 
-# parasitics and timing model, one corner a session
-$(VIEWS_DIR)/pickaxe_mmu_%.lib $(VIEWS_DIR)/pickaxe_mmu_%.spef: $(VIEWS_SOURCE)/6_final.gds constraints/func.sdc flow/views_timing.tcl
+# parasitics and the early and late timing models, one corner a session
+$(VIEWS_DIR)/pickaxe_mmu_%_early.lib $(VIEWS_DIR)/pickaxe_mmu_%_late.lib $(VIEWS_DIR)/pickaxe_mmu_%.spef: $(VIEWS_SOURCE)/6_final.gds constraints/func.sdc flow/views_timing.tcl
 	mkdir -p $(@D)
 	$(FLOW_ORFS) NUM_CORES=$(VIEWS_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=$* $*_LIB_FILES='$(VIEWS_LIBS_$*)' VIEWS_ODB=$(abspath $(VIEWS_SOURCE))/6_final.odb \

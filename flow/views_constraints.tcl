@@ -21,6 +21,15 @@ set constraints [read $file]
 close $file
 file delete $sdc.written
 regsub -all {get_lib_cells \{[^/\}]+/} $constraints "get_lib_cells \{*/" constraints
+
+# write_sdc leaves out the units, so the constraints' own line goes first.
+set file [open $::env(VIEWS_CONSTRAINTS)]
+set units [regexp -inline -line {^set_units .*$} [read $file]]
+close $file
+if {$units eq ""} {
+  error "no set_units in $::env(VIEWS_CONSTRAINTS)"
+}
 set file [open $sdc w]
+puts $file [lindex $units 0]
 puts -nonewline $file $constraints
 close $file

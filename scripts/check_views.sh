@@ -3,20 +3,23 @@ set -u -o pipefail
 
 views=$(realpath "$1")
 shift
-checks=${*:-gds abstract model netlist parasitics}
+checks=${*:-gds abstract model netlist parasitics compare}
 here=$(dirname "$(realpath "$0")")
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# Runs a tool into a log. Its summary lines are shown, or the log's end if it failed.
+# Runs a tool into a log. Its summary lines are shown, and if it failed its FAIL lines, or the
+# log's end where it printed none.
 run() {
     local log=$work/$1.log
+    local summary='^[a-z]+( [A-Z]+)?( [a-z]+)?: '
     shift
     if "$@" > $log 2>&1; then
-        grep -E '^[a-z]+( [A-Z]+)?: ' $log
+        grep -E "$summary" $log
     else
-        grep -q '^FAIL' $log && grep '^FAIL' $log || tail -n 5 $log | sed 's/^/FAIL: /'
+        grep -E "^FAIL|$summary" $log
+        grep -q '^FAIL' $log || tail -n 5 $log | sed 's/^/FAIL: /'
         return 1
     fi
 }
@@ -99,6 +102,30 @@ parasitics() {
         cd $work
         VIEWS_DIR=$views VIEWS_CORNER=$corner VIEWS_MODE=${pair#*:} VIEWS_LIBS="$(cell_libs $corner) $(macro_libs $corner)" \
             run parasitics_$corner sta -no_init -no_splash -exit $here/check_views_parasitics.tcl || status=1
+    done
+    return $status
+}
+
+# Every signal port timed through the models and through the final netlist with its parasitics,
+# at SS and FF in both modes. A folder of release 1.0, with one library a corner, is read as such.
+compare() {
+    local status=0
+    local reports=${VIEWS_REPORTS:-$(dirname $views)/views_compare}
+    mkdir -p $reports
+    for corner in SS FF; do
+        local models="$views/pickaxe_mmu_${corner}_early.lib $views/pickaxe_mmu_${corner}_late.lib"
+        [ -e $views/pickaxe_mmu_${corner}_early.lib ] || models=$views/pickaxe_mmu_$corner.lib
+        for mode in func shift; do
+            cd $work
+            export VIEWS_DIR=$views VIEWS_CORNER=$corner VIEWS_MODE=$mode VIEWS_WORK=$work \
+                VIEWS_MODEL="$models" VIEWS_REPORT=$reports/compare_${corner}_$mode.txt
+            VIEWS_SIDE=flat VIEWS_LIBS="$(cell_libs $corner) $(macro_libs $corner)" \
+                run compare_flat_${corner}_$mode sta -no_init -no_splash -exit $here/check_views_compare.tcl || status=1
+            cp $work/compare_flat_${corner}_$mode.log $reports/
+            VIEWS_SIDE=model VIEWS_LIBS=$kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz \
+                run compare_model_${corner}_$mode sta -no_init -no_splash -exit $here/check_views_compare.tcl || status=1
+            cp $work/compare_model_${corner}_$mode.log $reports/
+        done
     done
     return $status
 }

@@ -13,7 +13,8 @@ read_lef $views/pickaxe_mmu.lef
 read_lef $views/td_sensor.lef
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $views/pickaxe_mmu_$corner.lib
+  read_liberty -corner $corner -min $views/pickaxe_mmu_${corner}_early.lib
+  read_liberty -corner $corner -max $views/pickaxe_mmu_${corner}_late.lib
   read_liberty -corner $corner $views/td_sensor_[string tolower $corner].lib
 }
 set wrapper [file join [pwd] views_top.v]
@@ -122,9 +123,7 @@ proc bits {cell} {
   return $found
 }
 
-# Asynchronous resets into their synchronizers have no hold check, by the constraints, and
-# outputs that the netlist ties to a constant have no arc at all.
-set setup_only {rst_n presetn}
+# Outputs that the netlist ties to a constant have no arc at all.
 set clocks {clk pclk}
 set file [open $views/pickaxe_mmu.v]
 set constant {}
@@ -133,10 +132,11 @@ foreach {-> net} [regexp -all -inline {TIE(?:LO|HI)x\w+\s+\S+\s*\(\.[LH]\(([^)]+
 }
 close $file
 
-foreach corner $corners {
-  set library [sta::find_liberty pickaxe_mmu_$corner]
+foreach library_name [concat {*}[lmap corner $corners {list ${corner}_early ${corner}_late}]] {
+  set corner $library_name
+  set library [sta::find_liberty pickaxe_mmu_$library_name]
   if {$library eq "NULL"} {
-    fail "no library pickaxe_mmu_$corner"
+    fail "no library pickaxe_mmu_$library_name"
     continue
   }
   set cell [$library find_liberty_cell pickaxe_mmu]
@@ -159,7 +159,8 @@ foreach corner $corners {
     if {$direction ne [dict get $signals $name]} {
       fail "$corner: $name is $direction, the abstract has [dict get $signals $name]"
     }
-    if {!([get_property $port capacitance] > 0)} {
+    # An output's own wire is inside its clock-to-output tables, so only inputs have capacitance.
+    if {$direction eq "input" && !([get_property $port capacitance] > 0)} {
       fail "$corner: $name has no pin capacitance"
     }
     set own [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
@@ -168,9 +169,7 @@ foreach corner $corners {
         if {"$name:$role" ni $own} { fail "$corner: clock $name has no $role arc" }
       }
     } elseif {$direction eq "input"} {
-      set roles {setup}
-      if {$name ni $setup_only} { lappend roles hold }
-      foreach role $roles {
+      foreach role {setup hold} {
         if {"clk:$role" ni $own && "pclk:$role" ni $own} { fail "$corner: input $name has no $role arc" }
       }
     } elseif {$name in $constant} {
@@ -211,5 +210,5 @@ if {$failures} {
   exit 1
 }
 puts "abstract: pickaxe_mmu $width x $height um, [dict size $signals] signal pins, supplies on M9 or M8, obstructions on M1 to M8"
-puts "abstract: Liberty at [join $corners {, }] with the abstract's pins and arcs on each, [llength $constant] tied outputs without"
+puts "abstract: early and late Liberty at [join $corners {, }] with the abstract's pins and arcs on each, [llength $constant] tied outputs without"
 puts "abstract: td_sensor's abstract and Liberty agree"

@@ -44,6 +44,11 @@ layout.write(sys.argv[2])' $1 $work/sensorless.gds
     rm $work/sensorless.gds
 }
 
+# the late library in place of the early one, under the early one's name
+late_as_early() {
+    sed 's/library (pickaxe_mmu_SS_late)/library (pickaxe_mmu_SS_early)/' ${1%_early.lib}_late.lib
+}
+
 # the first net in the file, which is loaded, loses its parasitics
 drop_first_net() {
     awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' $1
@@ -52,8 +57,9 @@ drop_first_net() {
 mkdir -p $work
 broken gds_without_sensor gds pickaxe_mmu.gds remove_sensor
 broken lef_without_vdd_sns abstract pickaxe_mmu.lef sed '/^  PIN VDD_SNS/,/^  END VDD_SNS/d'
-broken liberty_renamed_pin abstract pickaxe_mmu_SS.lib sed 's/pin("itlb_req_valid")/pin("itlb_req_vld")/'
-broken liberty_in_nanoseconds model pickaxe_mmu_SS.lib sed -E 's/(time_unit *: *)"1ps"/\1"1ns"/'
+broken liberty_renamed_pin abstract pickaxe_mmu_SS_late.lib sed 's/pin (itlb_req_valid)/pin (itlb_req_vld)/'
+broken liberty_in_nanoseconds model pickaxe_mmu_SS_early.lib sed -E 's/(time_unit *: *)"1ps"/\1"1ns"/'
+broken early_library_late compare pickaxe_mmu_SS_early.lib late_as_early
 broken sensor_lef_without_start abstract td_sensor.lef sed '/^  PIN start/,/^  END start/d'
 broken stub_without_start netlist td_sensor_stub.v sed 's/clk, start, valid/clk, valid/; /start;/d'
 broken spef_without_net parasitics pickaxe_mmu_SS.spef drop_first_net

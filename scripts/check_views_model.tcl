@@ -1,5 +1,6 @@
 set corner $::env(VIEWS_CORNER)
-set library $::env(VIEWS_DIR)/pickaxe_mmu_$corner.lib
+set early $::env(VIEWS_DIR)/pickaxe_mmu_${corner}_early.lib
+set late $::env(VIEWS_DIR)/pickaxe_mmu_${corner}_late.lib
 set failures 0
 
 proc fail {message} {
@@ -7,48 +8,51 @@ proc fail {message} {
   incr ::failures
 }
 
-# One timing group of a pin in the Liberty text: its tables by name, each a list of numbers.
-proc group {text pin type related} {
-  set start [string first "pin(\"$pin\") \{" $text]
+# One table of a pin's timing group in the Liberty text, as a flat list of numbers row by row.
+proc table {text pin type related name} {
+  set start [string first "pin ($pin) \{" $text]
   if {$start < 0} { return {} }
-  set body [string range $text $start [string first "\n    \}\n" $text $start]]
-  foreach timing [lrange [split [string map [list "timing() \{" \x01] $body] \x01] 1 end] {
+  set body [string range $text $start end]
+  if {[regexp -indices {\n\s*(?:pin|bus) \(} $body match]} {
+    set body [string range $body 0 [lindex $match 0]]
+  }
+  foreach timing [lrange [split [string map [list "timing () \{" \x01] $body] \x01] 1 end] {
     if {![regexp "timing_type : $type;" $timing] || ![regexp "related_pin : \"$related\";" $timing]} continue
-    set tables {}
-    foreach {-> name values} [regexp -all -inline {(\w+)\([^)]*\) \{\s*(?:index_1\("[^"]*"\);\s*)?values\("([^"]*)"\)} $timing] {
-      dict set tables $name [split [string map {" " ""} $values] ,]
-    }
-    foreach {-> values} [regexp -all -inline {index_1\("([^"]*)"\)} $timing] {
-      dict set tables index [split [string map {" " ""} $values] ,]
-    }
-    return $tables
+    set pattern [string map [list @ $name] {@ \(\w+\) \{\s*values \(([^;]*)\);}]
+    if {![regexp $pattern $timing -> values]} { return {} }
+    return [regexp -all -inline {[-0-9.]+} $values]
   }
   return {}
 }
 
 proc near {a b} { expr {abs($a - $b) < 0.01} }
 
-# The model is read in the units of the block's constraints, and OpenSTA warns of any other.
+# Both libraries are read in the units of the block's constraints, and OpenSTA warns of any other.
 sta::redirect_string_begin
-read_liberty $library
+read_liberty -min $early
+read_liberty -max $late
 set_units -time ps -capacitance fF
 foreach line [split [sta::redirect_string_end] \n] {
-  if {[regexp {Warning|Error} $line]} { fail "pickaxe_mmu_$corner.lib: $line" }
+  if {[regexp {Warning|Error} $line]} { fail "$line" }
 }
-set file [open $library]
-set text [read $file]
-close $file
+set texts {}
+foreach {side file} [list early $early late $late] {
+  set handle [open $file]
+  dict set texts $side [read $handle]
+  close $handle
+}
 
-# the block with two inputs and two outputs wired out, one of each for either clock
+# the block with one input and one output wired out for either clock, and a reset
 set wrapper [file join [pwd] views_top_$corner.v]
-set file [open $wrapper w]
-puts $file "module views_top (clk, pclk, request, response, select, error);
-  input clk, pclk, request, select;
-  output response, error;
-  pickaxe_mmu u_block (.clk(clk), .pclk(pclk), .itlb_req_valid(request), .itlb_rsp_valid(response),
-                       .apb_psel(select), .apb_pslverr(error));
+set handle [open $wrapper w]
+puts $handle "module views_top (clk, pclk, reset, request, response, ready, select, error);
+  input clk, pclk, reset, request, select;
+  output response, ready, error;
+  pickaxe_mmu u_block (.clk(clk), .pclk(pclk), .rst_n(reset), .itlb_req_valid(request),
+                       .itlb_rsp_valid(response), .itlb_req_ready(ready), .apb_psel(select),
+                       .apb_pslverr(error));
 endmodule"
-close $file
+close $handle
 read_verilog $wrapper
 link_design views_top
 file delete $wrapper
@@ -58,19 +62,42 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock clk [get_ports request]
 set_input_delay 0 -clock pclk [get_ports select]
-set_output_delay 0 -clock clk [get_ports response]
+set_output_delay 0 -clock clk [get_ports {response ready}]
 set_output_delay 0 -clock pclk [get_ports error]
 
-# Ports and clock ports without delay leave the Liberty's own numbers in each check. With ideal
-# clocks OpenSTA would take the block's insertion delay out of its arcs instead.
+# Slews and loads on the tables' third index, so that every figure is a table entry. A top's
+# derate on every cell and net stays off the block's arcs by a derate of 1 on the model.
+set slew 20
+set load 5.76
+set position 2
+set columns 7
+set_input_transition $slew [all_inputs]
+set_load -pin_load $load [all_outputs]
+foreach bound {early late} {
+  set_timing_derate -$bound -cell_delay [expr {$bound eq "early" ? 0.95 : 1.05}]
+  set_timing_derate -$bound -net_delay [expr {$bound eq "early" ? 0.95 : 1.05}]
+  set_timing_derate -$bound -cell_delay 1.0 [get_lib_cells */pickaxe_mmu]
+  set_timing_derate -$bound -cell_check 1.0 [get_lib_cells */pickaxe_mmu]
+}
+
+proc entry {values row column columns} {
+  return [lindex $values [expr {$row * $columns + $column}]]
+}
+
+# setup from the late library and hold from the early one, against the clock on the same index
 foreach {port pin clock period} {request itlb_req_valid clk 1111 select apb_psel pclk 10000} {
-  foreach {type side} {setup_rising max hold_rising min} {
-    set tables [group $text $pin $type $clock]
-    if {![dict exists $tables rise_constraint] || ![dict exists $tables fall_constraint]} {
-      fail "no $type arc from $clock on $pin in the Liberty"
-      continue
+  foreach {check side library} {setup max late hold min early} {
+    set worst {}
+    foreach transition {rise fall} {
+      set values [table [dict get $texts $library] $pin ${check}_rising $clock ${transition}_constraint]
+      if {[llength $values] != 36} {
+        fail "no $check table from $clock on $pin in the $library library"
+        continue
+      }
+      lappend worst [entry $values $position $position 6]
     }
-    set worst [tcl::mathfunc::max {*}[dict get $tables rise_constraint] {*}[dict get $tables fall_constraint]]
+    if {[llength $worst] != 2} continue
+    set worst [tcl::mathfunc::max {*}$worst]
     set expected [expr {$side eq "max" ? $period - $worst : -$worst}]
     set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $side] 0]
     if {$path eq ""} {
@@ -79,36 +106,79 @@ foreach {port pin clock period} {request itlb_req_valid clk 1111 select apb_psel
     }
     set slack [get_property $path slack]
     if {![near $slack $expected]} {
-      fail "$pin $type: slack $slack ps, the Liberty gives $expected"
+      fail "$pin $check: slack $slack ps, the $library library gives $expected"
     } else {
-      puts "model $corner: $pin $type [format %.2f $worst] ps against $clock"
+      puts "model $corner: $pin $check [format %.2f $worst] ps against $clock, from the $library library"
     }
   }
 }
 
-# clock to output at a load on the tables' own index
-foreach {port pin clock period} {response itlb_rsp_valid clk 1111 error apb_pslverr pclk 10000} {
-  set tables [group $text $pin rising_edge $clock]
-  if {![dict exists $tables cell_rise] || ![dict exists $tables index]} {
-    fail "no clock-to-output arc from $clock on $pin in the Liberty"
+# clock to output, the latest from the late library and the earliest from the early one
+proc output_arrival {port side} {
+  set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $side] 0]
+  if {$path eq ""} { return "" }
+  return [expr {[$path data_arrival_time] * 1e12}]
+}
+
+foreach {port pin clock} {response itlb_rsp_valid clk error apb_pslverr pclk} {
+  foreach {side library pick} {max late max min early min} {
+    set values {}
+    foreach transition {rise fall} {
+      set table [table [dict get $texts $library] $pin rising_edge $clock cell_$transition]
+      if {[llength $table] != 42} {
+        fail "no clock-to-output table from $clock on $pin in the $library library"
+        continue
+      }
+      lappend values [entry $table $position $position $columns]
+    }
+    if {[llength $values] != 2} continue
+    set expected [tcl::mathfunc::$pick {*}$values]
+    set arrival [output_arrival $port $side]
+    if {$arrival eq ""} {
+      fail "OpenSTA finds no $side path to $port"
+    } elseif {![near $arrival $expected]} {
+      fail "$pin $side clock to output: $arrival ps, the $library library gives $expected"
+    } else {
+      puts "model $corner: $pin [format %.2f $arrival] ps after $clock at $load fF for $side paths, from the $library library"
+    }
+  }
+}
+
+# the reset's path straight to a ready output, by both libraries
+foreach {side library pick} {max late max min early min} {
+  set values {}
+  foreach transition {rise fall} {
+    set table [table [dict get $texts $library] itlb_req_ready combinational rst_n cell_$transition]
+    if {[llength $table] == 42} {
+      lappend values [entry $table $position $position $columns]
+    }
+  }
+  if {[llength $values] != 2} {
+    fail "no path from rst_n to itlb_req_ready in the $library library"
     continue
   }
-  # OpenSTA counts the driving pin's own capacitance into the load.
-  set load [lindex [dict get $tables index] 2]
-  set own [get_property [get_lib_pins pickaxe_mmu_$corner/pickaxe_mmu/$pin] capacitance]
-  set_load [expr {$load - $own}] [get_ports $port]
-  set expected [tcl::mathfunc::max [lindex [dict get $tables cell_rise] 2] [lindex [dict get $tables cell_fall] 2]]
-  set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0]
-  if {$path eq ""} {
-    fail "OpenSTA finds no path to $port"
-    continue
-  }
-  set arrival [expr {$period - [get_property $path slack]}]
-  if {![near $arrival $expected]} {
-    fail "$pin clock to output: $arrival ps at $load fF, the Liberty gives $expected"
+  set expected [tcl::mathfunc::$pick {*}$values]
+  set path [lindex [find_timing_paths -from [get_ports reset] -to [get_ports ready] -unconstrained -path_delay $side] 0]
+  set arrival [expr {$path eq "" ? "" : [$path data_arrival_time] * 1e12}]
+  if {$arrival eq "" || ![near $arrival $expected]} {
+    fail "rst_n to itlb_req_ready $side: '$arrival' ps, the $library library gives $expected"
   } else {
-    puts "model $corner: $pin [format %.2f $arrival] ps after $clock at $load fF"
+    puts "model $corner: rst_n to itlb_req_ready [format %.2f $arrival] ps for $side paths, from the $library library"
   }
+}
+
+# Without the derate of 1 the top's derate would land on the arcs. That the figures move then
+# shows that the derates above were read.
+set before [output_arrival response max]
+unset_timing_derate
+foreach bound {early late} {
+  set_timing_derate -$bound -cell_delay [expr {$bound eq "early" ? 0.95 : 1.05}]
+}
+set after [output_arrival response max]
+if {$after eq "" || [near $before $after]} {
+  fail "a top's derate on the model leaves itlb_rsp_valid at $after ps"
+} else {
+  puts "model $corner: a top's derate left on the model would move itlb_rsp_valid from [format %.2f $before] to [format %.2f $after] ps"
 }
 
 if {$failures} {
