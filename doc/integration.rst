@@ -115,9 +115,9 @@ OpenSTA keeps only the first of two arcs of one type between the same two
 pins, so one library cannot hold both an earliest and a latest clock-to-output
 arc. In a trial with both, OpenSTA timed setup at the outputs through the
 early arc, up to 68 ps better than the flat block (record "Timing views
-against the flat block"). The models are therefore
-an early and a late library, which a top reads with ``read_liberty -min`` and
-``read_liberty -max`` at each corner, or with ``define_scene -liberty_min`` and
+against the flat block"). The models are therefore an early and a late
+library, which a top reads with ``read_liberty -min`` and ``read_liberty
+-max`` at each corner, or with ``define_scene -liberty_min`` and
 ``-liberty_max``. OpenSTA then times hold through the early library and setup
 through the late one, and loads each input pin with the capacitance of the
 library of its path. Read alone, the late library gives hold at the outputs
@@ -134,8 +134,7 @@ which hold the block's derates already, with a derate of 1 on the model::
    set_timing_derate -late -cell_check 1.0 [get_lib_cells */pickaxe_mmu]
 
 The arcs count from the clock's edge at the block's pins, so the top times
-with propagated clocks. With ideal clocks OpenSTA takes the block's insertion
-delay out of the arcs by the clock pins' insertion arcs.
+with propagated clocks.
 
 The models serve scan shift as they are. Their arcs were written with
 ``scan_en`` free, so ``scan_in`` and ``scan_out`` have their shift paths, and

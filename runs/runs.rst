@@ -200,3 +200,14 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0 (router and deck)
      - 35,428
      - release.rst
+   * - release 1.1, ``make signoff`` on a clean clone, then ``--release``
+       and ``make views``
+     - GDS, whole sign-off run, release run and views, ``SIGNOFF PASS``
+     - 6
+     - 0 (worst slack +8.3)
+     - 0
+     - +4.3 at FF
+     - 0
+     - 0 (router and deck)
+     - 35,428
+     - release_1_1.rst
