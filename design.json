@@ -82,7 +82,7 @@
       "+test=workload",
       "+test=miss",
       "+test=hint",
-      "+test=errors",
+      "+test=errors +fakeram_256x64_upset=0b575b8f13a4da29 +fakeram7_128x64_upset=00244e1e9401012c",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_overlap",

@@ -683,7 +683,11 @@ module pickaxe_tb;
   localparam logic [11:0] REGISTER_INJECT = 12'h01C;
   localparam logic [11:0] REGISTER_ERROR_LOG = 12'h020;
   localparam logic [11:0] REGISTER_ERROR_ADDRESS = 12'h024;
+  localparam logic [11:0] REGISTER_CORRECTED_COUNT = 12'h040;
   localparam logic [11:0] REGISTER_UNCORRECTABLE_COUNT = 12'h044;
+  localparam logic [11:0] REGISTER_PARITY_COUNT = 12'h048;
+  localparam logic [11:0] REGISTER_L2_ERROR_COUNT = 12'h04C;
+  localparam logic [11:0] REGISTER_MISMATCH_COUNT = 12'h050;
   localparam logic [15:0] MISS_FLAGS = 16'((1 << REQUEST_MISS) | (1 << REQUEST_NOT_RESIDENT));
 
   logic [39:0] next_table;
@@ -743,8 +747,19 @@ module pickaxe_tb;
     return address;
   endfunction
 
+  // origin of the level-2 table of a mapped page
+  function automatic logic [39:0] level2_origin(input logic [11:0] asid, input logic [63:0] va);
+    logic [39:0] origin;
+    origin = memory[{12'd0, DIRECTED_BASE[51:15], asid, 3'b000}][51:12];
+    for (int level = 5; level >= 3; level--) begin
+      origin = memory[{12'd0, origin, va[12 + 9 * (level - 1) +: 9], 3'b000}][51:12];
+    end
+    return origin;
+  endfunction
+
   task automatic send(input int port, input logic [63:0] va, input logic [11:0] asid, input logic [1:0] status,
-                      input logic [39:0] frame, input logic [7:0] attr, input logic [15:0] flags, input int id = -1);
+                      input logic [39:0] frame, input logic [7:0] attr, input logic [15:0] flags, input int id = -1,
+                      input int fetches = -1);
     request_t request;
     request.va = va;
     request.asid = asid;
@@ -753,9 +768,10 @@ module pickaxe_tb;
     request.frame = frame;
     request.alternate = frame;
     request.attr = attr;
-    request.flags = flags | ((id >= 0) ? 16'(1 << REQUEST_USE_ID) : 16'd0);
-    request.l2_min = 0;
-    request.l2_max = 0;
+    request.flags = flags | ((id >= 0) ? 16'(1 << REQUEST_USE_ID) : 16'd0)
+                    | ((fetches >= 0) ? 16'(1 << REQUEST_CHECK_L2) : 16'd0);
+    request.l2_min = (fetches >= 0) ? fetches : 0;
+    request.l2_max = (fetches >= 0) ? fetches : 0;
     request.l2_start = l2_requests;
     request.answered = 0;
     request.source = pc;
@@ -912,6 +928,124 @@ module pickaxe_tb;
     expect_register(REGISTER_ERROR_LOG, 32'h8201_003C, "log after a hit on P beside B's uncorrectable way");
     expect_register(REGISTER_UNCORRECTABLE_COUNT, 32'd1, "uncorrectable count after a hit on P");
     expect_register(REGISTER_ERROR_ADDRESS, va_p[43:12], "error address after a hit on P");
+  endtask
+
+  // Way w of set C0 + 2w + parity(w) takes the target page after w fillers, so eight ways hold one data codeword, the
+  // sets having even parity. The errors run names that codeword, and the walk-cache data word of region 13, to the
+  // array models, which invert bit 0 of it at an array's first read and the next bit at each later read. Sixty-four
+  // hits on each way and sixty-four walk-cache hits thus correct every position once.
+  // Attribute bit 6 and origin bit 39 fall in data bits that tag words hold at zero, so no tag word matches.
+  task automatic directed_corrected_data();
+    localparam int READS = 64;
+    localparam logic [39:0] TARGET_FRAME = 40'hB7_1C4E_96D3;
+    localparam logic [7:0] TARGET_ATTR = 8'h5A;
+    localparam logic [15:0] HIT_FLAGS = 16'(1 << REQUEST_HIT);
+    logic [11:0] asid;
+    logic [7:0] set_index[8];
+    logic [63:0] va_target[8];
+    logic [63:0] va;
+    logic [39:0] frame;
+    logic [63:0] va_walk[READS + 1];
+    logic [63:0] leaf_walk[READS + 1];
+    logic [39:0] origin;
+    logic [6:0] index;
+    logic [63:0] codeword;
+    logic [63:0] given;
+    int slot;
+
+    $display("directed case corrected_data");
+    directed_setup(32'h7FF);
+    asid = 12'h1E9;
+    for (int w = 0; w < 8; w++) begin
+      set_index[w] = 8'hC0 | 8'(w << 1) | 8'(^3'(w));
+      va_target[w] = directed_va(12, 1, set_index[w], 12'h5A4);
+    end
+    codeword = secded_encode(tlb_data_word(TARGET_FRAME, TARGET_ATTR, set_index[0]));
+    if (!$value$plusargs("fakeram_256x64_upset=%h", given) || given != codeword) begin
+      fail($sformatf("the errors run needs +fakeram_256x64_upset=%h, the codeword of the target data word", codeword));
+      return;
+    end
+
+    // w fillers, then the target into way w
+    for (int w = 0; w < 8; w++) begin
+      for (int i = 0; i < w; i++) begin
+        va = directed_va(12, 2 + i, set_index[w], 12'h100);
+        frame = 40'h3C_0000_0000 | 40'(w << 8) | 40'(i);
+        void'(map_page(asid, va, frame, TARGET_ATTR));
+        send(i % 2, va, asid, STATUS_DONE, frame, TARGET_ATTR, MISS_FLAGS);
+        wait_sync(2000);
+      end
+      void'(map_page(asid, va_target[w], TARGET_FRAME, TARGET_ATTR));
+      send(1, va_target[w], asid, STATUS_DONE, TARGET_FRAME, TARGET_ATTR, MISS_FLAGS);
+      wait_sync(2000);
+    end
+
+    // 64 hits on each way, the first one logged
+    for (int w = 0; w < 8; w++) begin
+      write_register(REGISTER_ERROR_LOG, 32'd0);
+      write_register(REGISTER_CORRECTED_COUNT, 32'd0);
+      send(w % 2, va_target[w], asid, STATUS_DONE, TARGET_FRAME, TARGET_ATTR, HIT_FLAGS);
+      wait_sync(200);
+      expect_register(REGISTER_ERROR_LOG, 32'h8100_0000 | 32'(w << 16) | 32'(set_index[w]),
+                      $sformatf("log after the first corrected hit on way %0d", w));
+      expect_register(REGISTER_ERROR_ADDRESS, va_target[w][43:12],
+                      $sformatf("error address after the first corrected hit on way %0d", w));
+      expect_register(REGISTER_CORRECTED_COUNT, 32'd1, $sformatf("corrected count after one hit on way %0d", w));
+      for (int i = 1; i < READS; i++) begin
+        send(w % 2, va_target[w], asid, STATUS_DONE, TARGET_FRAME, TARGET_ATTR, HIT_FLAGS);
+      end
+      wait_sync(2000);
+      expect_register(REGISTER_ERROR_LOG, 32'hC100_0000 | 32'(w << 16) | 32'(set_index[w]),
+                      $sformatf("log after %0d corrected hits on way %0d", READS, w));
+      expect_register(REGISTER_CORRECTED_COUNT, 32'(READS),
+                      $sformatf("corrected count after %0d hits on way %0d", READS, w));
+    end
+
+    // walk cache: the first walk of a region fills its entry, the next 64 read it
+    asid = 12'h3B6;
+    next_table = 40'h9C_3E50_0000;
+    for (int k = 0; k <= READS; k++) begin
+      va_walk[k] = directed_va(13, 2, 8'(k), 12'h0C8);
+      leaf_walk[k] = map_page(asid, va_walk[k], 40'h6D_0000_0000 | 40'(k), 8'h33);
+    end
+    origin = level2_origin(asid, va_walk[0]);
+    index = va_walk[0][36:30] ^ asid[6:0];
+    codeword = secded_encode(walk_cache_data_word(origin, index));
+    if (!$value$plusargs("fakeram7_128x64_upset=%h", given) || given != codeword) begin
+      fail($sformatf("the errors run needs +fakeram7_128x64_upset=%h, the codeword of the walk-cache data word",
+                     codeword));
+      return;
+    end
+    send(1, va_walk[0], asid, STATUS_DONE, 40'h6D_0000_0000, 8'h33, MISS_FLAGS, -1, 6);
+    wait_sync(2000);
+
+    // each later walk goes on at level 2 and fetches two entries
+    write_register(REGISTER_ERROR_LOG, 32'd0);
+    write_register(REGISTER_CORRECTED_COUNT, 32'd0);
+    for (int k = 1; k <= READS; k++) begin
+      send(k % 2, va_walk[k], asid, STATUS_DONE, 40'h6D_0000_0000 | 40'(k), 8'h33, MISS_FLAGS, -1, 2);
+      wait_sync(2000);
+      if (k == 1) begin
+        if (!fetch_slot.exists(leaf_walk[1])) begin
+          fail("the leaf of the first walk-cache hit was never fetched");
+          return;
+        end
+        slot = fetch_slot[leaf_walk[1]];
+        expect_register(REGISTER_ERROR_LOG, 32'h8C00_0000 | 32'(slot << 16) | 32'(index),
+                        "log after the first corrected walk-cache hit");
+        expect_register(REGISTER_ERROR_ADDRESS, va_walk[1][43:12], "error address after the first corrected walk-cache hit");
+        expect_register(REGISTER_CORRECTED_COUNT, 32'd1, "corrected count after one walk-cache hit");
+      end
+    end
+    expect_register(REGISTER_ERROR_LOG, 32'hCC00_0000 | 32'(slot << 16) | 32'(index),
+                    $sformatf("log after %0d corrected walk-cache hits", READS));
+    expect_register(REGISTER_CORRECTED_COUNT, 32'(READS), $sformatf("corrected count after %0d walk-cache hits", READS));
+
+    // nothing else counted
+    expect_register(REGISTER_UNCORRECTABLE_COUNT, 32'd0, "uncorrectable count after the corrected data words");
+    expect_register(REGISTER_PARITY_COUNT, 32'd0, "parity count after the corrected data words");
+    expect_register(REGISTER_L2_ERROR_COUNT, 32'd0, "L2 error count after the corrected data words");
+    expect_register(REGISTER_MISMATCH_COUNT, 32'd0, "mismatch count after the corrected data words");
   endtask
 
   // Six D-port walks end together and are installed one at a time, and a purge is started a further pclk cycle
@@ -1257,6 +1391,7 @@ module pickaxe_tb;
 
     if (test_name == "errors") begin
       directed_join_marks();
+      directed_corrected_data();
     end
     if (test_name == "purge") begin
       directed_purged_completion();

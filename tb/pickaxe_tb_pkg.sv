@@ -238,6 +238,39 @@ package pickaxe_tb_pkg;
     return lanes;
   endfunction
 
+  // (64,57) SEC-DED of the interface specification, data bits at the positions that are not powers of two
+  function automatic logic [63:0] secded_encode(logic [56:0] data);
+    logic [63:0] codeword;
+    int next;
+    codeword = '0;
+    next = 0;
+    for (int position = 1; position < 64; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        codeword[position] = data[next];
+        next++;
+      end
+    end
+
+    for (int j = 0; j < 6; j++) begin
+      for (int position = 1; position < 64; position++) begin
+        if ((position & (position - 1)) != 0 && ((position >> j) & 1) == 1) begin
+          codeword[1 << j] ^= codeword[position];
+        end
+      end
+    end
+
+    codeword[0] = ^codeword[63:1];
+    return codeword;
+  endfunction
+
+  function automatic logic [56:0] tlb_data_word(logic [39:0] frame, logic [7:0] attr, logic [7:0] set_index);
+    return {1'b0, ^set_index, ^attr, attr, frame_lanes(frame), frame};
+  endfunction
+
+  function automatic logic [56:0] walk_cache_data_word(logic [39:0] origin, logic [6:0] index);
+    return {10'd0, ^index, frame_lanes(origin), origin};
+  endfunction
+
   function automatic request_t request_from_page(page_t page, int source);
     request_t request;
     request.va = page.va;
