@@ -19,7 +19,13 @@ module fakeram_256x64 (
   initial begin
     upset_word = '0;
     upset_bit = '0;
+    upset_armed = 0;
+
+    // Yosys reads this model in the hand-off checks and knows no $value$plusargs, so only a simulator
+    // reads the plusarg.
+`ifndef SYNTHESIS
     upset_armed = $value$plusargs("fakeram_256x64_upset=%h", upset_word);
+`endif
   end
 
   // read returns the word before the write
