@@ -52,7 +52,12 @@ views are built, not kept in the repository.
      - The sensor's views.
    * - ``fakeram_256x64_model.sv``, ``fakeram7_128x64_model.sv``
      - Behavioural models of the arrays, whose LEF and Liberty come with the
-       kit.
+       kit. A read returns the stored word. Given
+       ``+fakeram_256x64_upset=WORD`` or ``+fakeram7_128x64_upset=WORD`` in
+       hex, a model returns a stored word equal to WORD with one bit
+       inverted, bit 0 at its first read of it and the next bit at each later
+       read, so that a bench can test in-line correction from outside the
+       block.
 
 Timing models
 ~~~~~~~~~~~~~

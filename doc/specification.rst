@@ -634,7 +634,8 @@ runs, selected by name, which together take less than 40 seconds.
      - Every injection with its expected outcome at the ports, log and
        counters, some with their checker disabled, log overflow, counter
        saturation, L2 errors twice on one fetch, a walk that mismatches three
-       times, and the directed case ``join_marks``.
+       times, and the directed cases ``join_marks`` and ``corrected_data``.
+       The run also gives the array models their upset words.
    * - ``test=reset_core``
      - ``rst_n`` in mid-traffic with walks, completions and a hint in flight,
        a request in the cycle the reset falls and in the first cycle after it
@@ -665,8 +666,8 @@ runs, selected by name, which together take less than 40 seconds.
      - The directed cases of the protocol models' counterexamples.
 
 Each run replays a stream of commands that the reference model generates.
-Two directed cases need port timing that a stream cannot express, so the
-bench runs them itself after the stream of their run. Each
+Three directed cases need port timing or array words that a stream cannot
+express, so the bench runs them itself after the stream of their run. Each
 builds its own page tables under its own directory base and starts from a
 core reset, and each checks from the ports that it reached the state it is
 written for.
@@ -680,6 +681,21 @@ written for.
   later hit on the page must log class 2 for way 1 of the set and count one
   uncorrectable error. The leaf must be fetched with ``l2_req_id`` 5, and
   both requesters must answer in the same cycle.
+* ``corrected_data`` (``test=errors``). A model of either array, given a
+  word by its plusarg (``+fakeram_256x64_upset`` or
+  ``+fakeram7_128x64_upset``), inverts bit 0 of that word at its first read
+  of it and the next bit at each later read. The errors run gives them the
+  codeword of a TLB data word and of a walk-cache data word, which the bench
+  computes from the interface specification and compares with the
+  plusargs. The case installs the TLB word into way w of one of eight sets
+  of even parity, after w other pages, and fills a walk-cache entry with the
+  other word. Sixty-four hits on each way and 64 walks through the entry
+  then meet every position of both words once. Each must answer done with
+  the clean translation, and each walk must fetch only its level-2 and
+  level-1 entries. After the first read of each array, ERROR_LOG must hold
+  class 1 with the way and set, or class 12 with the walk slot and index,
+  with ERROR_ADDRESS and a CORRECTED_COUNT of 1. After the 64th the count is
+  64, the log shows overflow, and the other counters are zero.
 * ``purged_completion`` (``test=purge``). With CHECK_L2_PARITY off, six
   D-port walks read leaves whose parity is wrong in the lane of frame bits
   11 to 4, so only the lane checks of a done answer could see it. In each of
@@ -691,16 +707,20 @@ written for.
   the ports closed and a first answer after they reopened.
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-Two survivors are known, and no stimulus at the ports reaches them. One
-inverts a syndrome bit at one position's correction in the decoder of the
-data word of way 3, the other inverts one term of the walk-cache data
-syndrome. Both act only on a data word that holds an odd number of inverted
-bits. Every array word is written through an encoder, and the injections
-invert data codeword bits 3 and 5 together, so no data word ever holds a
-single-bit error. A test would have to corrupt an array word from inside the
-design. The sign-off's rules forbid a bench to reach inside the design, and
-the netlists that the mutant and gate-level checks simulate are flattened, so
-no single path names the array in all of them.
+Two of them act only on a data word that holds an odd number of inverted
+bits. One inverts a syndrome bit at one position's correction in the decoder
+of the data word of way 3, the other inverts one term of the walk-cache data
+syndrome. Every array word is written through an encoder, and the injections
+invert data codeword bits 3 and 5 together, so a data word holds a single-bit
+error only where an array model's upset puts one. The case
+``corrected_data`` does so at each position of the data word in every TLB
+way and in the walk cache. With it the function group, ``signoff run
+signoff/pickaxe_mmu.toml -j 6 --only lock,design,bench,coverage,mutants
+--out build/signoff/function`` (``make function SIGNOFF_CORES=6``), catches
+30 of 30 mutants and 20 of 20 in control logic. The run ``test=errors``
+catches the first of the two with a hit on way 3 that answers error, and the
+second with a walk-cache hit that fails its index parity check and walks from
+the directory (record "Single-bit errors in data words").
 
 Two Murphi models, one of the walk messages and one of the lookup pipeline
 with its walk slots and installs, are checked by ``make model`` outside CI.
