@@ -1033,13 +1033,15 @@ module pickaxe_tb;
         slot = fetch_slot[leaf_walk[1]];
         expect_register(REGISTER_ERROR_LOG, 32'h8C00_0000 | 32'(slot << 16) | 32'(index),
                         "log after the first corrected walk-cache hit");
-        expect_register(REGISTER_ERROR_ADDRESS, va_walk[1][43:12], "error address after the first corrected walk-cache hit");
+        expect_register(REGISTER_ERROR_ADDRESS, va_walk[1][43:12],
+                        "error address after the first corrected walk-cache hit");
         expect_register(REGISTER_CORRECTED_COUNT, 32'd1, "corrected count after one walk-cache hit");
       end
     end
     expect_register(REGISTER_ERROR_LOG, 32'hCC00_0000 | 32'(slot << 16) | 32'(index),
                     $sformatf("log after %0d corrected walk-cache hits", READS));
-    expect_register(REGISTER_CORRECTED_COUNT, 32'(READS), $sformatf("corrected count after %0d walk-cache hits", READS));
+    expect_register(REGISTER_CORRECTED_COUNT, 32'(READS),
+                    $sformatf("corrected count after %0d walk-cache hits", READS));
 
     // nothing else counted
     expect_register(REGISTER_UNCORRECTABLE_COUNT, 32'd0, "uncorrectable count after the corrected data words");
