@@ -1,4 +1,4 @@
-include = ["signoff/pickaxe_mmu.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/pickaxe_mmu.limits.toml", "signoff/power_sources.toml", "signoff/pickaxe_mmu.shared.toml"]
 design = "design.json"
 
 [files]
@@ -19,78 +19,3 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# macros
-[[macro]]
-name = "fakeram_256x64"
-model = ["views/fakeram_256x64_model.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["views/fakeram7_128x64_model.sv"]
-
-[[macro]]
-name = "td_sensor"
-lef = "views/td_sensor.lef"
-lib = { slow = "views/td_sensor_ss.lib", typical = "views/td_sensor_tt.lib", fast = "views/td_sensor_ff.lib" }
-model = ["views/td_sensor_model.sv"]
-
-# The specification budgets the scan ports for the shift mode only. In the functional mode nothing
-# outside samples or drives them, and the constraints give them half a clk period.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
-
-# scan is stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by placement after synthesis, so the RTL ties scan_out low"
-
-# Synthesis recodes the initialization state machine and rebuilds its busy flag, which equals
-# "state not ready", from the new state bits.
-[[retimed]]
-registers = ["u_translate.u_init.busy"]
-reason = "synthesis recodes the initialization state machine and derives busy from its recoded state bits"
-
-# crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.first"]
-reason = "the core reset pin is asynchronous and enters its two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset.first"]
-reason = "the APB reset pin is asynchronous and enters its two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.u_access_crossing.request", "u_control.u_access_crossing.acknowledge", "u_control.u_reload_crossing.request", "u_control.u_reload_crossing.acknowledge"]
-reason = "four-phase request and acknowledge of the register and reload crossings, each through two flops"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.u_access_crossing.request_index", "u_control.u_access_crossing.request_write", "u_control.u_access_crossing.request_data", "u_control.u_access_crossing.request_base", "u_control.u_access_crossing.request_refill"]
-reason = "an APB access, purge or refill held stable while its request is up, taken by the core after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.u_access_crossing.response", "u_control.u_access_crossing.response_valid"]
-reason = "the core's answer held stable while its acknowledge is up, taken by the APB side after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.u_reload_crossing.reload_base", "u_control.u_reload_crossing.reload_check", "u_control.u_reload_crossing.reload_valid"]
-reason = "the APB copy of the configuration held stable while the reload acknowledge is up, taken by the core after the synchronized acknowledge"
-
-# outputs fixed by the protocol
-[[allow]]
-what = "constant_output"
-names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[52]", "l2_req_addr[53]", "l2_req_addr[54]", "l2_req_addr[55]", "l2_req_addr[56]", "l2_req_addr[57]", "l2_req_addr[58]", "l2_req_addr[59]", "l2_req_addr[60]", "l2_req_addr[61]", "l2_req_addr[62]", "l2_req_addr[63]", "l2_req_addr_par[7]"]
-reason = "table entries are 8-byte aligned and real addresses have 52 bits, so these address bits, and the parity of the top byte, are zero by the L2 protocol"
