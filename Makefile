@@ -24,6 +24,7 @@ model:
 
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
@@ -31,7 +32,7 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(PLACED_ODB)
 
-ci: model-test reset-states function ci-flow
+ci: model-test reset-states function eco-bench ci-flow
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
 	python3 scripts/check_floorplan.py $(GLOBAL_PLACED_ODB)
 
@@ -82,9 +83,11 @@ build/power_sources.toml: $(FINAL_GDS)
 power-sources: build/power_sources.toml
 	cp build/power_sources.toml signoff/power_sources.toml
 
-# Every result from the checkout to GDS, the whole sign-off run and the project's own checks.
-# All of them run whatever the others give, and the target fails if any of them failed.
-signoff: gds build/power_sources.toml
+# Every result from the checkout to GDS, for the released block and for the change on its
+# database, the whole sign-off run of each and the project's own checks on each. All of them run
+# whatever the others give, and the target fails if any of them failed. The change's registers
+# that sign-off's equivalence check leaves undecided are proved by the project's own check.
+signoff: gds build/power_sources.toml $(ECO_GDS) $(ECO_SYNTH) build/eco/power_sources.toml
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/pickaxe_mmu || status=1; \
 	python3 scripts/check_routed.py $(FINAL_ODB) || status=1; \
@@ -92,4 +95,12 @@ signoff: gds build/power_sources.toml
 	openroad -python -exit scripts/check_walkers.py $(FINAL_ODB) || status=1; \
 	python3 scripts/scan_flush.py $(FINAL_ODB) --work build/scan_flush_final || status=1; \
 	bash scripts/check_reset_states.sh || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/pickaxe_mmu_$(ECO_NAME) || status=1; \
+	python3 scripts/check_register_cone.py $(ECO_SYNTH) $(ECO_RESULTS)/6_final.v \
+	  --points build/signoff/pickaxe_mmu_$(ECO_NAME)/equiv/points.txt --work build/eco/register_cone || status=1; \
+	python3 scripts/check_routed.py $(ECO_ODB) || status=1; \
+	python3 scripts/check_sensor_drop.py build/signoff/pickaxe_mmu_$(ECO_NAME) || status=1; \
+	openroad -python -exit scripts/check_walkers.py $(ECO_ODB) || status=1; \
+	python3 scripts/scan_flush.py $(ECO_ODB) --work build/scan_flush_eco || status=1; \
+	$(ECO_RESET_STATES) || status=1; \
 	exit $$status

@@ -1,5 +1,7 @@
-# The final database by default. Another results folder can be given for a trial.
-VIEWS_SOURCE ?= $(FLOW_RESULTS)
+# The released block is the change's final database, with the change's constraints. Another
+# results folder and its constraints can be given for a trial.
+VIEWS_SOURCE ?= $(ECO_RESULTS)
+VIEWS_CONSTRAINTS ?= $(ECO_SOURCE)/constraints
 VIEWS_DIR = build/views
 VIEWS_CORNERS = SS TT FF
 VIEWS_THREADS ?= 4
@@ -46,18 +48,18 @@ $(VIEWS_DIR)/pickaxe_mmu.lef: $(VIEWS_SOURCE)/6_final.gds flow/views_abstract.tc
 	VIEWS_ODB=$(VIEWS_SOURCE)/6_final.odb VIEWS_LEF=$@ openroad -no_init -no_splash -threads 1 -exit flow/views_abstract.tcl
 
 # parasitics and the early and late timing models, one corner a session
-$(VIEWS_DIR)/pickaxe_mmu_%_early.lib $(VIEWS_DIR)/pickaxe_mmu_%_late.lib $(VIEWS_DIR)/pickaxe_mmu_%.spef: $(VIEWS_SOURCE)/6_final.gds constraints/func.sdc flow/views_timing.tcl
+$(VIEWS_DIR)/pickaxe_mmu_%_early.lib $(VIEWS_DIR)/pickaxe_mmu_%_late.lib $(VIEWS_DIR)/pickaxe_mmu_%.spef: $(VIEWS_SOURCE)/6_final.gds $(VIEWS_CONSTRAINTS)/func.sdc flow/views_timing.tcl
 	mkdir -p $(@D)
 	$(FLOW_ORFS) NUM_CORES=$(VIEWS_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=$* $*_LIB_FILES='$(VIEWS_LIBS_$*)' VIEWS_ODB=$(abspath $(VIEWS_SOURCE))/6_final.odb \
-	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(CURDIR)/constraints/func.sdc
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_CONSTRAINTS))/func.sdc
 
 # Each mode's constraints as sign-off reads them, written out whole so that they source nothing.
 # The port delays count from the register nearest the mean arrival of the typical corner's tree.
-$(VIEWS_DIR)/pickaxe_mmu_%.sdc: constraints/%.sdc flow/views_constraints.tcl $(VIEWS_DIR)/pickaxe_mmu_TT.spef
+$(VIEWS_DIR)/pickaxe_mmu_%.sdc: $(VIEWS_CONSTRAINTS)/%.sdc flow/views_constraints.tcl $(VIEWS_DIR)/pickaxe_mmu_TT.spef
 	$(FLOW_ORFS) NUM_CORES=$(VIEWS_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/views_constraints.tcl RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=TT TT_LIB_FILES='$(VIEWS_LIBS_TT)' VIEWS_ODB=$(abspath $(VIEWS_SOURCE))/6_final.odb \
-	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_MODE=$* VIEWS_CONSTRAINTS=$(CURDIR)/$<
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_MODE=$* VIEWS_CONSTRAINTS=$(abspath $<)
 
 # sensor and array views, which the block's netlist and GDS instantiate
 $(VIEWS_DIR)/td_sensor%: views/td_sensor%
