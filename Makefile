@@ -23,8 +23,8 @@ model:
 	$(MAKE) -C model/murphi
 
 include flow/flow.mk
-include flow/views.mk
 include eco/eco.mk
+include flow/views.mk
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early

@@ -42,7 +42,8 @@ $(ECO_KEYS)/synth.key: $(ECO_SOURCE).json FORCE
 	@$(FLOW_KEY) synth $@ -- $(ECO_ORFS) -s
 
 $(ECO_KEYS)/eco.key: $(ECO_SOURCE).json $(FINAL_GDS) FORCE
-	@$(FLOW_KEY) eco $@ eco/$(ECO_NAME).tcl eco/held_route.tcl $(FINAL_ODB) \
+	@$(FLOW_KEY) eco $@ eco/$(ECO_NAME).tcl eco/$(ECO_NAME)_check.tcl eco/$(ECO_NAME)_report.tcl eco/held_route.tcl \
+	  eco/change_markers.tcl $(FINAL_ODB) \
 	  $(ECO_CONSTRAINTS) $(FLOW_CORNER_SETTINGS) -- $(ECO_ORFS) -s
 
 $(ECO_KEYS)/final.key: FORCE
@@ -53,9 +54,23 @@ $(ECO_SYNTH): $(ECO_KEYS)/synth.key
 	$(ECO_ORFS) do-yosys-canonicalize do-yosys
 
 # the change on the released database, then the final report and the stream without dates
+# The change is routed, and checked in a session of its own. If the check finds markers that the
+# change made, the change is made and routed again from the released database around them, and
+# checked again. The report stops on any marker left.
+ECO_ROUTE = $(ECO_ORFS) $(FLOW_ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME).tcl \
+	ECO_START=$(abspath $(FINAL_ODB))
+ECO_CHECK = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME)_check.tcl
+
 $(ECO_ROUTED_ODB): $(ECO_KEYS)/eco.key
-	$(ECO_ORFS) $(FLOW_ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME).tcl RUN_LOG_NAME_STEM=5_eco_$(ECO_NAME) \
-	  ECO_START=$(abspath $(FINAL_ODB)) ECO_CONSTRAINTS=$(ECO_CONSTRAINTS)
+	$(ECO_ROUTE) RUN_LOG_NAME_STEM=5_eco_$(ECO_NAME)
+	$(ECO_CHECK) RUN_LOG_NAME_STEM=5_eco_$(ECO_NAME)_check
+	if ! grep -q '^set markers {}$$' $(ECO_RESULTS)/5_2_route_markers.tcl; then \
+	  cp $(ECO_RESULTS)/5_2_route_markers.tcl $(ECO_RESULTS)/5_2_route_first_markers.tcl; \
+	  $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_eco_$(ECO_NAME)_again ECO_MARKERS=$(abspath $(ECO_RESULTS))/5_2_route_first_markers.tcl && \
+	  $(ECO_CHECK) RUN_LOG_NAME_STEM=5_eco_$(ECO_NAME)_check_again; \
+	fi
+	$(ECO_ORFS) $(FLOW_ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME)_report.tcl RUN_LOG_NAME_STEM=5_eco_$(ECO_NAME)_report \
+	  ECO_CONSTRAINTS=$(ECO_CONSTRAINTS)
 
 $(ECO_GDS): $(ECO_ROUTED_ODB) $(ECO_KEYS)/final.key
 	$(ECO_ORFS) do-finish do-gds

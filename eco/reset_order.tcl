@@ -1,8 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
-source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] held_route.tcl]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -323,7 +321,7 @@ set added [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getNa
 utl::info FLW 954 "[llength $removed] fill cells removed, $added fill cells added: $removed"
 
 # The touched nets lose their wires and are routed again.
-set touched [lsort -unique $touched]
+set touched [lmap name [lsort -unique [lmap net $touched {$net getName}]] {$block findNet $name}]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -341,60 +339,44 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "router"} {
     utl::error FLW 956 "[drt::detailed_route_num_drvs] routing violations after the change, see 5_eco_drc.rpt"
   }
 } else {
+  # A held net is a fixed shape to the router, which keeps no corner spacing to it. A route whose
+  # check in a later session found markers that the change made is done again from the released
+  # database with a blockage a tenth of a micron around each marker on its layer.
+  set blockages {}
+  if {[info exists ::env(ECO_MARKERS)]} {
+    source $::env(ECO_MARKERS)
+    set margin 0.1
+    foreach marker $markers {
+      lassign $marker type layer box sources
+      lassign $box left bottom right top
+      lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [ord::microns_to_dbu [expr {$left - $margin}]] [ord::microns_to_dbu [expr {$bottom - $margin}]] \
+        [ord::microns_to_dbu [expr {$right + $margin}]] [ord::microns_to_dbu [expr {$top + $margin}]]]
+    }
+    utl::info FLW 963 "[llength $blockages] blockages around the markers of the first route"
+  }
+
   set held_nets [hold_routed_nets $block]
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
   set violations [drt::detailed_route_num_drvs]
   release_held_nets $held_nets
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
   if {$violations > 0} {
     utl::error FLW 956 "$violations routing violations after the change, see 5_eco_drc.rpt"
   }
 }
 
-# The router's checker reads the change's area with every net regular. Its markers that name a
-# net or cell of the change are counted by type for the record. The checker also marks shapes
-# of the released block that sign-off's routing and DRC checks pass, so it judges nothing here.
-drt::check_drc -box $area -output_file $::env(REPORTS_DIR)/5_eco_check.rpt
-set names [lmap net $touched {$net getName}]
-set types {}
-set handle [open $::env(REPORTS_DIR)/5_eco_check.rpt]
-foreach line [split [read $handle] \n] {
-  regexp {^violation type: (.*)$} $line -> type
-  if {![regexp {^\s*srcs: (.*)$} $line -> sources]} {
-    continue
-  }
-  foreach source [split [string trim $sources] " "] {
-    set source [string map {\\ ""} $source]
-    if {([regexp {^net:(.*)$} $source -> name] && $name in $names)
-        || ([regexp {^inst:(.*)$} $source -> name] && $name in $added)} {
-      dict incr types $type
-      break
-    }
-  }
-}
-close $handle
-utl::info FLW 959 "router's checker in the change's area, markers that name the change: [expr {[dict size $types] ? $types : "none"}]"
 if {![design_is_routed]} {
   utl::error FLW 957 "nets left unrouted after the change"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-# the change's constraints, read once its pins exist
-set ::clock_tree_built 1
-source $::env(ECO_CONSTRAINTS)
-write_sdc $::env(RESULTS_DIR)/5_route.sdc
-
-# timing of the changed block on its own extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
-}
-proc worst {side} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-}
-utl::info FLW 958 [format "changed: worst setup slack %.1f ps, worst hold slack %.1f ps" [worst max] [worst min]]
-report_checks -path_delay max -through [get_nets u_control.apb_held] -format full_clock_expanded -digits 1
-report_checks -path_delay min -through [get_nets u_control.apb_held] -format full_clock_expanded -digits 1
-report_checks -path_delay max -from [get_ports presetn] -to [get_pins {u_control.presetn_first$_DFF_P_/D}] -digits 1
+# The router's checker sees a held net's shapes as this route saw them, so the change is checked
+# in a session of its own, which reads the change's nets and cells from this file.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+set handle [open $::env(RESULTS_DIR)/5_2_route_change.tcl w]
+puts $handle [list set touched [lmap net $touched {$net getName}]]
+puts $handle [list set added $added]
+puts $handle [list set area $area]
+close $handle

@@ -184,6 +184,18 @@ foreach entry $ports {
   }
 }
 
+# The models cut the paths between the clocks, since the block's own constraints bound its
+# crossings and a top times each input against the clock of its budget, so the flat block is
+# timed without them too. Release 1.2's presetn reaches a flop on clk as well, which only the
+# block's own bound covers.
+foreach launch [all_clocks] {
+  foreach capture [all_clocks] {
+    if {$launch ne $capture} {
+      set_false_path -from $launch -to $capture
+    }
+  }
+}
+
 # On the flat block the port delays are timed as written first, then as numbers, which must give
 # the same slacks. Where an exception ignores clock latency, OpenSTA leaves out the reference
 # pin's latency as well, so the ports that such an exception names are not held to this.
