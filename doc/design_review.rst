@@ -268,3 +268,89 @@ passes with it. Each has a directed case in ``test=review``, which passes.
      - ``test=review`` (acceptance swept from the level-3 response to the
        level-2 fetch), ``make model``
      - passed
+
+Power-on reset order
+--------------------
+
+The change of release 1.2, which lets either reset be released first at
+power-on, was reviewed before its patch was written. The reviewer had no part
+in the change and had only the interface specification's sections
+Configuration copies and Resets and the change's plan, which gave its logic,
+the crossing it adds and where its cells go. The review worked power-on in
+both orders, each reset alone during a reload and during a refill, both
+resets overlapping, and each reset alone in mid-traffic. It found the fault
+E1 in the release rule and the margin E2, and noted E3. The runs named are
+those of the change's bench (``make eco-bench``), its four-state reset check
+and the change's layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 18 12
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - ``clk`` starts only after ``presetn`` has been released. The APB side
+       refills from the core's acknowledge and response flops before any
+       core flop is reset, and the core's reload later loads that copy
+       flagged valid. Both copies end equal and unknown.
+     - high
+     - The power-on rule requires both resets to be held low, each for three
+       cycles of its own clock with that clock running, before either is
+       released. No logic can see the core's flops before ``clk`` runs.
+     - interface specification, Resets; every ``apb_first`` run keeps
+       ``rst_n`` low for at least 31 ns with ``clk`` running before
+       ``presetn`` rises
+     - passed
+   * - E2
+     - ``presetn`` rises just after the ``pclk`` edge that resets the APB
+       flops. The third flop on ``clk`` then holds the core off only if the
+       APB side's acknowledge and request reach the core's first synchronizer
+       stages within about one ``clk`` period of ``presetn`` reaching the new
+       first flop, ``pclk`` insertion included.
+     - medium
+     - No change to the logic. The change's constraints bound both paths,
+       and the change's layout run reports their arrivals against
+       ``presetn``'s.
+     - record "Power-on reset order as an ECO", timing of the crossings
+     - passed
+   * - E3
+     - ``presetn`` falls during a reload after the APB side has answered.
+       Release 1.1 could load that answer, and the change discards it and
+       loads the reset values once the APB side has been reset.
+     - low
+     - None. The specification allows either outcome in that window, and the
+       two copies end equal.
+     - ``test=reset_overlap``
+     - passed
+
+The review found these cases sound, and each is covered as named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - covered by
+   * - Power-on, ``rst_n`` released before ``presetn``'s third ``pclk`` edge
+     - ``test=miss`` and ``test=purge`` (3.6 ns), four-state check in
+       ``core_first``
+   * - Power-on, ``rst_n`` released long before ``presetn``
+     - ``test=hint``, ``test=errors``, ``test=collisions``
+   * - Power-on, ``presetn`` released first, by any margin
+     - ``test=reset_core``, ``test=reset_apb``, ``test=apb``,
+       ``test=random``, ``test=review``
+   * - The new first flop resolving a cycle late
+     - reasoning only, no run
+   * - ``rst_n`` alone, during a reload or a refill or in mid-traffic
+     - ``test=reset_core``, ``test=reset_overlap``
+   * - ``presetn`` alone, during a reload or a refill or in mid-traffic
+     - ``test=reset_apb``, ``test=reset_overlap``
+   * - Both resets overlapping, released in either order
+     - ``test=reset_overlap``
+   * - The first cycle after each reset
+     - ``test=reset_core``, ``test=reset_apb``

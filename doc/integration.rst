@@ -13,9 +13,10 @@ Hand-off views
 
 The views are built from the repository by ``make views``, with the
 ``WALK_SLOTS`` value that the ID register reports. The target takes the final
-database, stream and netlist of the flow, writes the views into
-``build/views`` and reads each of them back in the tool that consumes it. The
-views are built, not kept in the repository.
+database, stream and netlist of release 1.2, which is release 1.1's layout
+with the power-on change of the section Clocks and resets applied as an ECO,
+writes the views into ``build/views`` and reads each of them back in the tool
+that consumes it. The views are built, not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -323,10 +324,19 @@ any time, because each goes through its own synchronizer. Each must stay low
 for at least three cycles of its clock, and the clock must run during the
 reset, since every flop resets synchronously. The L1 TLBs, the hint source
 and the L2 controller must share ``rst_n``, because a core reset abandons
-their requests without a response. The APB master shares ``presetn``. At power-on ``rst_n`` must stay low until
-``presetn`` has been low for three rising edges of ``pclk``, so that the APB
-side's handshake flops are reset before the core asks them for its
-configuration.
+their requests without a response. The APB master shares ``presetn``.
+
+At power-on the reset controller asserts both resets together and holds each
+low for at least three cycles of its own clock with that clock running. It
+may then release them in either order, by any margin. Release 1.2 watches
+``presetn`` from the core through three flops of its own, so the core waits
+for the APB side's reset before it reloads its configuration or serves a
+register access. Releases 1.0 and 1.1 required ``rst_n`` to stay low until
+``presetn`` had been low for three rising edges of ``pclk``. The change adds
+no port and moves no pin, and its timing views replace those of 1.1. Inside
+the block ``presetn`` now also reaches the flop ``u_control.presetn_first``
+on ``clk``, bounded like the reset synchronizers' inputs, so a top that times
+``presetn`` sees one more asynchronous endpoint.
 
 When both resets are low together, both configuration copies end at their
 reset values (directory base 0, every checker enabled), so software must

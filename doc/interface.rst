@@ -1333,11 +1333,31 @@ held low for at least three cycles of its clock with the clock running.
        and traffic on the L1, hint and L2 ports goes on. The APB copy is
        refilled from the core before ``apb_pready`` rises.
    * - both
-     - At power-on both copies are invalid and both end at the reset values.
-       ``rst_n`` must then stay low until ``presetn`` has been low for three
-       rising edges of ``pclk``, because the core's reload reads the APB
-       side's acknowledge, which holds no known value before the APB flops
-       are reset.
+     - At power-on both resets fall together, and each is held low for at
+       least three cycles of its own clock with that clock running before
+       either rises. Either may then rise first, by any margin. Both copies
+       are invalid and both end at the reset values.
+
+The core sees ``presetn`` through three flops of its own on ``clk`` and
+takes no request or acknowledge from the APB side while it sees the pin low.
+At power-on the APB flops hold no known value until ``presetn`` has acted, so
+the core's reload and its register accesses wait until the APB side has been
+reset, whichever reset rises first. The power-on rule differs by release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - release
+     - power-on rule
+   * - 1.2
+     - Both resets fall together, each is held low for three cycles of its
+       own clock with the clock running, and then either rises first.
+   * - 1.0, 1.1
+     - ``rst_n`` stays low until ``presetn`` has been low for three rising
+       edges of ``pclk``, because the core's reload reads the APB side's
+       acknowledge, which holds no known value before the APB flops are
+       reset.
 
 For the first three ``clk`` edges after ``rst_n`` falls, ``rsp_valid``,
 ``hint_rsp_valid`` and ``l2_req_valid`` can still show work that was in

@@ -62,7 +62,8 @@ Clocks, modes and resets
        ``clk``.
    * - ``presetn``
      - APB reset, active low, through a two-flop reset synchronizer on
-       ``pclk``.
+       ``pclk``. From release 1.2 the core also watches it through three
+       flops on ``clk``.
    * - supplies
      - ``VDD`` and ``VSS``, and ``VDD_SNS`` for the sensor alone.
    * - corners
@@ -86,6 +87,17 @@ Only two things cross between the clock domains, the register access and
 configuration handshakes. Each is a four-phase request and acknowledge, both
 passed through ``pickaxe_synchronizer``, with the data held stable while the
 request is up.
+
+Release 1.2 lets either reset rise first at power-on. The core samples the
+raw ``presetn`` pin through three flops without reset on ``clk``
+(``presetn_first``, ``presetn_second`` and ``presetn_third`` in ``u_control``),
+and while the last of them holds the pin low the core takes neither the
+register-access request nor the reload acknowledge from the APB side. So the
+core never reads the APB side's handshake flops before they are reset. The
+third flop keeps the core waiting one ``clk`` cycle after the APB side's
+reset values have passed its two-flop synchronizers. The change was made as
+an ECO on the released layout, and the interface specification's Resets
+section gives the power-on rule of each release.
 
 Units
 -----
@@ -120,7 +132,8 @@ Units
 
 SRAMs are reached only through ``pickaxe_tlb_ram`` and ``pickaxe_walk_ram``,
 clock gates only through ``pickaxe_clock_gate`` and synchronizers only through
-``pickaxe_synchronizer`` and ``pickaxe_reset_synchronizer``. Clock gates serve
+``pickaxe_synchronizer`` and ``pickaxe_reset_synchronizer``, apart from release
+1.2's three flops that watch ``presetn``. Clock gates serve
 wide register groups that load rarely, which are the walk-slot state, the hint
 registers, the install unit's codeword registers, the configuration copies and
 the error log. Each walk slot has two gates, one for the fields loaded at walk
@@ -664,6 +677,19 @@ runs, selected by name, which together take less than 40 seconds.
        with random L2 latency and order.
    * - ``test=review``
      - The directed cases of the protocol models' counterexamples.
+
+Every run powers the block on from a random state of its flops, named by
+``+verilator+rand+reset+2 +verilator+seed+N``, in the order that
+``+power_on`` names. In ``ordered``, the order of release 1.1, ``rst_n`` rises
+after ``presetn``'s third ``pclk`` edge at the times that the stream gives.
+In ``core_first``, ``rst_n`` rises before that edge and long before
+``presetn``, and in ``apb_first`` ``presetn`` rises first. These two orders
+take their release times from ``+rise_ns=RST_N,PRESETN``, and five runs use
+each of them. After the power-on the bench reads the configuration, STATUS,
+INJECT, the error log and the counters through APB, walks and hits two pages
+at directory base 0, reads the log and counters again and purges, and only
+then starts the stream. The four-state reset check runs in the orders
+``ordered`` and ``core_first``.
 
 Each run replays a stream of commands that the reference model generates.
 Three directed cases need port timing or array words that a stream cannot

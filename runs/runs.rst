@@ -211,3 +211,13 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0 (router and deck)
      - 35,428
      - release_1_1.rst
+   * - power-on in either order, release 1.1 and the 1.2 ECO
+     - bench, four-state check and gatesim of the synthesized netlist
+     - 6
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - cell area 17,346 (1.1) and 17,326 (ECO)
+     - power_on_orders.rst

@@ -1,0 +1,128 @@
+Power-on in either order
+========================
+
+Release 1.2 lets either reset rise first after a power-on, as long as both
+fall together and each stays low for three cycles of its own clock. This
+record runs the bench and the four-state reset check that test the new
+orders, first on the RTL of release 1.1 and then on the ECO's RTL and its
+synthesized netlist. Both are the change's bench patch,
+``eco/reset_order_bench.patch``, which ``make eco-bench`` applies with the
+design patch to a copy of the sources, and ``make eco-tests-released``
+applies alone, to run the tests on the released RTL and its synthesized
+netlist. The bench patch was written from the interface specification
+before the design patch existed. Sign-off runs used 4 to 8 threads.
+
+Checks
+------
+
+Each bench run now powers the block on from a random state of its flops and
+in the order that its plusargs name, as the verification plan in the design
+specification describes. Five runs release ``rst_n`` first, at 3.6 to 20.4 ns,
+before ``presetn``'s third ``pclk`` edge at 23.7 ns, and ``presetn`` at 1.5
+or 2.4 us. Five release ``presetn`` first, and two keep the 1.1 order. After
+the power-on the bench reads the configuration and the error records through
+APB, walks and hits two pages at base 0 and reads the records again.
+
+The four-state check runs twice, once in the 1.1 order and once with
+``rst_n`` rising after 8 ``clk`` edges and ``presetn`` after 150 ``pclk``
+edges. Besides the control outputs it now reads STATUS, both base registers,
+CHECK_ENABLE, INJECT and ERROR_LOG and checks the first fetch address. With
+``--netlist`` it runs on a synthesized netlist.
+
+Release 1.1
+-----------
+
+``make eco-tests-released`` failed four of the twelve runs, all of them
+with ``rst_n`` first. Each read a random directory base after the power-on
+(run names shortened). The errors run also carries the data-word upsets of
+the record "Single-bit errors in data words", merged after the first runs
+of this record, and its seed still shows the hazard::
+
+   FAIL  bench        12 of 16 items passed, 26 s
+   fail run/test=miss,...,verilator+seed+7: BENCH FAIL after power-on core_first: offset 010 reads 5ffa0000, the specification gives 00000000
+   fail run/test=hint,...,verilator+seed+24: BENCH FAIL after power-on core_first: offset 010 reads a2018000, the specification gives 00000000
+   fail run/test=errors,...,verilator+seed+29: BENCH FAIL after power-on core_first: offset 010 reads e6520000, the specification gives 00000000
+   fail run/test=purge,...,verilator+seed+46: BENCH FAIL after power-on core_first: offset 010 reads 31038000, the specification gives 00000000
+
+With ``+failures=40`` the run of seed 7 went on to read DIR_BASE_HIGH
+0x6D71 and CHECK_ENABLE 0x49A, and its first walk fetched the directory
+entry at ``00006d715ffa1e28``, which is base 0x6D71_5FFA_0000 plus ASID 0x3C5.
+The core had loaded a snapshot that the APB side held before its reset, and
+the refill after ``presetn`` copied it back.
+
+Whether a start shows the hazard depends on the seed. On the ``miss`` stream
+with ``rst_n`` first, 45 of 300 seeds failed at 3.6 ns, 4 of 40 at 9.3 ns,
+5 of 60 at 14.2 ns and none of 60 at 19.1 ns. The committed runs use seeds
+that fail on 1.1, except the run at 20.4 ns. None of 150 runs with
+``presetn`` first failed, over five streams, five timelines and six seeds.
+Every failure was in the reload. No seed showed the core serving a register
+access from the APB side's power-on state.
+
+The four-state check passed on the 1.1 RTL in both orders, so on the RTL it
+does not meet the issue's demand that it fail on 1.1. Icarus takes an
+unknown condition as false, so the unknown acknowledge left the core waiting
+for the APB side. On the 1.1 netlist from ``make synth`` (17,346 um2) the
+1.1 order passed and the new one failed::
+
+   itlb_req_ready  51812 samples, 51812 unknown (first at clk cycle 1346, 1494.901 ns), 0 of 15 reset samples not 0  FAIL
+   apb_pready      6051 samples, 5743 unknown (first at pclk cycle 157, 1563.750 ns), 0 of 299 reset samples not 0  FAIL
+   ports did not open within 4000 clk cycles  FAIL
+   RESET STATES FAIL in power-on core_first
+
+Sign-off's gatesim on the same netlist failed the same four runs from its
+all-ones start, each reading DIR_BASE_LOW 0xFFFF8000, and passed the other
+eight from all four starts.
+
+The ECO
+-------
+
+Before the patches were assembled, the ECO's RTL was copied to
+``build/eco_rtl/rtl`` and read through a design file under
+``build/eco_check``. All twelve runs passed, and so did the ``miss`` stream
+over 100 seeds at each of eight timelines, five with ``rst_n`` first (3.6 to
+23.5 ns) and three with ``presetn`` first. Every run also passed from the
+all-ones start and from three more seeds. The four-state check passed in both
+orders on the RTL and on the netlist that ``make synth
+FLOW_VARIANT=eco_slots6`` built from those files (17,326 um2), and gatesim
+passed all twelve runs on that netlist from seeds 1 to 3 and from all ones.
+With the patches as committed, ``make eco-bench`` passed all twelve runs
+(16 of 16 items), and the ECO's own sign-off run and ``make signoff`` repeat
+the bench, gatesim and the four-state check on the final netlist, as the
+record "Power-on reset order as an ECO" shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.1
+     - ECO
+   * - bench, RTL
+     - 8 of 12 runs pass
+     - 12 of 12
+   * - bench, ``miss`` over 100 seeds at eight timelines
+     - not run
+     - 800 of 800
+   * - four-state check, RTL
+     - passes in both orders
+     - passes in both orders
+   * - four-state check, synthesized netlist
+     - fails with ``rst_n`` first
+     - passes in both orders
+   * - gatesim, synthesized netlist
+     - 4 runs fail from all ones
+     - 12 of 12 from every start
+
+The twelve runs took 1.16 s of processor time on 1.1 and 1.26 s on the ECO.
+Sign-off's bench group took 24 to 26 s with the build.
+
+What went unchecked
+-------------------
+
+On the RTL the four-state check cannot see this hazard, which is why
+``make signoff`` also runs it on the change's synthesized and final
+netlists. The register-access part of the hazard never showed on 1.1, so no
+run proves that the bench catches it. The named seeds pick start states of
+this build of the 1.1 RTL, and the same seed gives another state on other
+RTL or on a netlist, where gatesim adds seeds of its own. The helper sweeps
+over 100 seeds ran before the data-word upsets were merged into the errors
+run and were not repeated after.
