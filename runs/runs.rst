@@ -211,6 +211,16 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0 (router and deck)
      - 35,428
      - release_1_1.rst
+   * - single-bit errors in data words, ``make function``
+     - function group, mutants 30 of 30 and 20 of 20
+     - 6
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+     - data_upsets.rst
    * - power-on in either order, release 1.1 and the 1.2 ECO
      - bench, four-state check and gatesim of the synthesized netlist
      - 6
@@ -221,3 +231,15 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - not run
      - cell area 17,346 (1.1) and 17,326 (ECO)
      - power_on_orders.rst
+   * - release 1.2 ECO on release 1.1's database, ``make eco`` and the
+       change's sign-off run
+     - GDS, whole sign-off run, ``SIGNOFF OPEN`` (one register undecided
+       by equivalence, proved by the own cone check)
+     - 6
+     - 0 (worst slack +9.7)
+     - 0
+     - +4.3 at FF
+     - 0
+     - 0 (router and deck)
+     - 35,428
+     - eco_reset_order.rst
