@@ -603,7 +603,7 @@ described in the integration notes.
 Test
 ----
 
-Every flip-flop is a scan flop. There are eight ``clk`` chains on
+Every flip-flop of release 1.1 is a scan flop. There are eight ``clk`` chains on
 ``scan_in[7:0]`` and ``scan_out[7:0]`` and one ``pclk`` chain on
 ``scan_in[8]`` and ``scan_out[8]``. They are stitched by location after
 placement and stitched again once the clock tree is built, leaf by leaf and
@@ -614,6 +614,11 @@ platform's default list of cells not to use bars ``SDF*`` and ``ICG*``, so the
 flow replaces it with a list that keeps the platform's other entries and
 allows those two. A simulation of the shifted netlist passes a pattern through
 every chain.
+
+Release 1.2 adds three plain flops, ``presetn_first``, ``presetn_second`` and
+``presetn_third``, which stay out of the chains. The ECO that adds them keeps
+the released chains as stitched, and a flop in a chain would rewire them.
+None of them ends a chain, and a capture test does not reach them.
 
 Verification plan
 -----------------
