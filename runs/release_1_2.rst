@@ -44,7 +44,18 @@ synthesized netlist and the ECO's final netlist. The one open item of the
 ECO's configuration is the undecided register of the record "Power-on reset
 order as an ECO", which the register cone check proved.
 
-On the same results, ``signoff run --release`` applied the release bars to
+A second clean clone, checked out at commit ``1ad0611`` itself with
+``build/`` linked to an empty folder, then ran ``make signoff
+SIGNOFF_CORES=8`` alone on the machine. The flow took 74 minutes from
+synthesis to the released layout's stream and 9 more for the ECO, and gave
+the same five checksums as the table below. It ended with exit status 0
+after 6,802 s, with the same verdicts and every own check passing::
+
+   SIGNOFF PASS pickaxe_mmu: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF OPEN pickaxe_mmu_reset_order (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, faults
+   REGISTER CONE PASS: 1 registers
+
+On the first clone's results, ``signoff run --release`` applied the release bars to
 each configuration, side by side with 7 threads each. The released layout's
 run ended ``SIGNOFF PASS`` after 800 s, and the ECO's run failed after 785 s
 on its open item, since a release allows none::
@@ -113,5 +124,6 @@ The ECO's configuration ends ``SIGNOFF OPEN``, not ``SIGNOFF PASS``, for the
 one register that sign-off's equivalence check leaves undecided, and its
 release run fails for the same reason. The released layout's stages were
 built at commit ``0db432a`` and found up to date at ``1ad0611``, so the clone
-did not start ``make signoff`` from an empty ``build/``. The four-state check
+did not start ``make signoff`` from an empty ``build/``, and the second
+clone, which did, is the release run for that demand. The four-state check
 cannot fail on 1.1's RTL, only on its netlist.
