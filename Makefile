@@ -32,7 +32,7 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(PLACED_ODB)
 
-ci: model-test reset-states function eco-bench ci-flow
+ci: model-test reset-states function eco-bench eco-reset-states ci-flow
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
 	python3 scripts/check_floorplan.py $(GLOBAL_PLACED_ODB)
 

@@ -694,7 +694,11 @@ each of them. After the power-on the bench reads the configuration, STATUS,
 INJECT, the error log and the counters through APB, walks and hits two pages
 at directory base 0, reads the log and counters again and purges, and only
 then starts the stream. The four-state reset check runs in the orders
-``ordered`` and ``core_first``.
+``ordered`` and ``core_first``, on the RTL as written and on the RTL with
+each process written as multiplexers by Yosys. Icarus takes an unknown
+``if`` condition as false, while an unknown select gives an unknown result
+wherever the two inputs differ, so only the second form shows an unknown
+that reaches a decision.
 
 Each run replays a stream of commands that the reference model generates.
 Three directed cases need port timing or array words that a stream cannot

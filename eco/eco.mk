@@ -18,7 +18,7 @@ ECO_CONSTRAINTS = $(abspath $(ECO_SOURCE))/constraints/func.sdc
 ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES='$(ECO_VERILOG)' \
 	SDC_FILE=$(ECO_CONSTRAINTS) FLOW_CONSTRAINTS=$(ECO_CONSTRAINTS)
 
-.PHONY: eco-source eco-synth eco eco-bench eco-tests-released eco-arrivals
+.PHONY: eco-source eco-synth eco eco-bench eco-reset-states eco-tests-released eco-arrivals
 
 eco-source: $(ECO_SOURCE).json
 eco-synth: $(ECO_SYNTH)
@@ -86,6 +86,8 @@ eco-tests-released: build/eco/released.json synth
 	status=0; \
 	signoff run $(ECO_CONFIG) -D source=released -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/eco_bench_released || status=1; \
 	RESET_STATES_BUILD=$(CURDIR)/build/eco/reset_states_released_rtl bash build/eco/released/scripts/check_reset_states.sh || status=1; \
+	RESET_STATES_BUILD=$(CURDIR)/build/eco/reset_states_released_elaborated bash build/eco/released/scripts/check_reset_states.sh \
+	  --elaborated || status=1; \
 	RESET_STATES_BUILD=$(CURDIR)/build/eco/reset_states_released_synthesized bash build/eco/released/scripts/check_reset_states.sh \
 	  --netlist $(abspath $(FLOW_RESULTS))/1_2_yosys.v || status=1; \
 	exit $$status
@@ -96,6 +98,10 @@ build/eco/power_sources.toml: $(ECO_GDS)
 
 # four-state reset check of the change, after the scan flush of the changed database
 ECO_RESET_STATES = bash eco/reset_states.sh
+
+# the same on the patched RTL alone, as CI runs it
+eco-reset-states: $(ECO_SOURCE).json
+	bash eco/reset_states.sh rtl elaborated
 
 # the APB side's handshake levels at the core's first stages against presetn at the change's
 # first flop, one corner a session

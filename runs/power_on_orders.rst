@@ -27,7 +27,8 @@ The four-state check runs twice, once in the 1.1 order and once with
 ``rst_n`` rising after 8 ``clk`` edges and ``presetn`` after 150 ``pclk``
 edges. Besides the control outputs it now reads STATUS, both base registers,
 CHECK_ENABLE, INJECT and ERROR_LOG and checks the first fetch address. With
-``--netlist`` it runs on a synthesized netlist.
+``--netlist`` it runs on a synthesized netlist, and with ``--elaborated`` on
+the RTL as Yosys elaborates it, each process written as multiplexers.
 
 Release 1.1
 -----------
@@ -58,10 +59,9 @@ that fail on 1.1, except the run at 20.4 ns. None of 150 runs with
 Every failure was in the reload. No seed showed the core serving a register
 access from the APB side's power-on state.
 
-The four-state check passed on the 1.1 RTL in both orders, so on the RTL it
-does not meet the issue's demand that it fail on 1.1. Icarus takes an
-unknown condition as false, so the unknown acknowledge left the core waiting
-for the APB side. On the 1.1 netlist from ``make synth`` (17,346 um2) the
+The four-state check passed on the 1.1 RTL as written in both orders.
+Icarus takes an unknown condition as false, so the unknown acknowledge left
+the core waiting for the APB side. On the 1.1 netlist from ``make synth`` (17,346 um2) the
 1.1 order passed and the new one failed::
 
    itlb_req_ready  51812 samples, 51812 unknown (first at clk cycle 1346, 1494.901 ns), 0 of 15 reset samples not 0  FAIL
@@ -72,6 +72,35 @@ for the APB side. On the 1.1 netlist from ``make synth`` (17,346 um2) the
 Sign-off's gatesim on the same netlist failed the same four runs from its
 all-ones start, each reading DIR_BASE_LOW 0xFFFF8000, and passed the other
 eight from all four starts.
+
+The RTL as elaborated
+---------------------
+
+To make the four-state check see the hazard in the RTL itself, the bench
+patch gained ``--elaborated``. Yosys reads the RTL as synthesis does
+(``read_slang`` with ``SYNTHESIS`` defined, the arrays and the clock-gate
+cell as black boxes), and ``proc`` and ``pmuxtree`` write every process as
+two-input multiplexers, which ``write_verilog`` gives as ``?:``. Icarus
+merges the two inputs of a ``?:`` whose select is unknown, so an unknown
+acknowledge no longer reads as false.
+No optimization runs, and Yosys's own model of its bitwise multiplexer
+(``simlib.v``) compiles with the result.
+
+``make eco-tests-released`` with this mode, on the 1.1 RTL, passed the 1.1
+order and failed the new one, as the synthesized netlist does::
+
+   itlb_req_ready  51812 samples, 51812 unknown (first at clk cycle 1346, 1494.901 ns), 0 of 15 reset samples not 0  FAIL
+   apb_pready      6051 samples, 5743 unknown (first at pclk cycle 157, 1563.750 ns), 0 of 299 reset samples not 0  FAIL
+   apb_pslverr     6051 samples, 4061 unknown (first at pclk cycle 998, 9973.750 ns)  FAIL
+   ports did not open within 4000 clk cycles  FAIL
+   RESET STATES FAIL in power-on core_first
+
+The same run repeated the bench's four failures and the netlist's, and the
+RTL as written passed both orders again. On the ECO's patched RTL
+``make eco-reset-states``, which CI now runs, passed both orders as written
+and as elaborated, and ``eco/reset_states.sh`` passed all four forms, the
+synthesized and final netlists included, with the ECO's netlists from the
+development run.
 
 The ECO
 -------
@@ -102,8 +131,11 @@ record "Power-on reset order as an ECO" shows.
    * - bench, ``miss`` over 100 seeds at eight timelines
      - not run
      - 800 of 800
-   * - four-state check, RTL
+   * - four-state check, RTL as written
      - passes in both orders
+     - passes in both orders
+   * - four-state check, RTL as elaborated
+     - fails with ``rst_n`` first
      - passes in both orders
    * - four-state check, synthesized netlist
      - fails with ``rst_n`` first
@@ -118,9 +150,10 @@ Sign-off's bench group took 24 to 26 s with the build.
 What went unchecked
 -------------------
 
-On the RTL the four-state check cannot see this hazard, which is why
-``make signoff`` also runs it on the change's synthesized and final
-netlists. The register-access part of the hazard never showed on 1.1, so no
+The RTL as written cannot show this hazard to the four-state check, and
+only the elaborated form and the netlists do. The elaborated form is
+Yosys's reading of the RTL, so a fault in that reading would be shared with
+synthesis. The register-access part of the hazard never showed on 1.1, so no
 run proves that the bench catches it. The named seeds pick start states of
 this build of the 1.1 RTL, and the same seed gives another state on other
 RTL or on a netlist, where gatesim adds seeds of its own. The helper sweeps
