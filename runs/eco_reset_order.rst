@@ -138,7 +138,12 @@ stops ABC at 50,000 conflicts a point and leaves that register undecided::
          error registers: 1 of 6601 registers' next states are undecided: u_translate.u_install.tag_codeword[0]
 
 The miter that sign-off left is unsatisfiable after 260,905 conflicts (ABC
-``&sat -C 2000000``, 3 s). The row stands in ``signoff/pending`` with a
+``&sat -C 2000000``, 3 s). The unpatched RTL, copied to
+``build/eco/unpatched`` and synthesized by the flow's script in a work folder
+of its own, gave release 1.0's netlist but for the source paths in its
+attributes, so the copy's place does not move synthesis and the patch
+itself reshapes it. A later run of the equivalence check alone, with the
+same sign-off 1.6d, left the same register undecided after 161 s. The row stands in ``signoff/pending`` with a
 reason starting 'tool:', and ``scripts/check_register_cone.py`` stands in for
 it in ``make signoff``. It takes each register that sign-off's list of
 undecided points names, builds its next-state cone in both netlists back to

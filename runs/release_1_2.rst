@@ -4,8 +4,10 @@ Release 1.2
 Release 1.2 is release 1.1's layout with the power-on reset change applied
 as an ECO on its database (record "Power-on reset order as an ECO"), and a
 bench whose array models can invert one bit of a data word as it is read
-(record "Single-bit errors in data words"). Its commit is ``1ad0611``. The
-RTL, the constraints and every script that builds the released layout are
+(record "Single-bit errors in data words"). Its commit is ``e737e4a``,
+which adds to commit ``1ad0611``, the commit of the first release runs, the
+change's four-state check on the RTL as Yosys elaborates it (record
+"Power-on in either order"). The RTL, the constraints and every script that builds the released layout are
 those of release 1.1, so ``make`` still builds release 1.0's database. The
 change is two patches in ``eco/``, applied to a copy of the sources, and a
 script on the released database.
@@ -89,6 +91,42 @@ A CI rehearsal of commit ``1ad0611``, a clean clone run by ``.ci/run`` under
 ``env -i`` with an empty ``HOME``, passed in 599 s. It now runs the change's
 lock, design and bench groups beside the released design's function group.
 
+Commit ``e737e4a``
+------------------
+
+A third clean clone, at commit ``e737e4a`` with ``build/`` linked to an empty
+folder, ran ``make signoff SIGNOFF_CORES=8``. A CI rehearsal of the same
+commit ran beside it for its first 13 minutes. It ended with exit status 0
+after 7,681 s with the verdicts of the second clone, the five checksums of
+the table below and every own check passing on both layouts. The change's
+four-state check printed ``RESET STATES PASS in power-on ordered and
+core_first`` four times, on its RTL as written and as elaborated, on its
+synthesized netlist and on the ECO's final netlist::
+
+   SIGNOFF PASS pickaxe_mmu: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF OPEN pickaxe_mmu_reset_order (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, faults
+   REGISTER CONE PASS: 1 registers
+
+On its results ``signoff run --release`` ran on each configuration side by
+side with 7 threads each, for about 14 minutes. The released layout's run
+ended ``SIGNOFF PASS`` and the ECO's failed on its open item, as at
+``1ad0611``, both with ``"release": true``, an empty ``not_run`` list and the
+record check finding all 18 figures equal::
+
+   SIGNOFF PASS pickaxe_mmu: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL pickaxe_mmu_reset_order (not signed off): 30 passed; failed: equiv; not applicable: antenna, levels, faults
+
+``make views -j3 VIEWS_THREADS=2`` in the same clone built every view from
+the ECO's database and read each back, and ended with exit status 0 after
+635 s, every port at SS and FF in both modes within the comparison's bounds
+and the models again 5.28 ps worse to 0.56 ps better than the flat block::
+
+   views: every read-back check passed (gds abstract model netlist parasitics compare)
+
+The CI rehearsal, a clean clone run by ``.ci/run`` under ``env -i`` with an
+empty ``HOME`` and ``SIGNOFF_CORES=6``, passed in 784 s with the change's
+four-state check on its RTL as written and as elaborated added.
+
 Checksums
 ---------
 
@@ -124,6 +162,8 @@ The ECO's configuration ends ``SIGNOFF OPEN``, not ``SIGNOFF PASS``, for the
 one register that sign-off's equivalence check leaves undecided, and its
 release run fails for the same reason. The released layout's stages were
 built at commit ``0db432a`` and found up to date at ``1ad0611``, so the clone
-did not start ``make signoff`` from an empty ``build/``, and the second
-clone, which did, is the release run for that demand. The four-state check
-cannot fail on 1.1's RTL, only on its netlist.
+did not start ``make signoff`` from an empty ``build/``. The second clone,
+which did, was the release run for that demand at ``1ad0611``, and the third
+is at ``e737e4a``. The four-state check
+on 1.1's RTL as written cannot fail. On the RTL as Yosys elaborates it and on
+1.1's netlist it does.

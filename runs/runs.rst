@@ -256,3 +256,17 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0 (router and deck)
      - 35,428
      - release_1_2.rst
+   * - release 1.2 at ``e737e4a``, ``make signoff`` on a clean clone with
+       an empty ``build/``, ``--release`` for both configurations and
+       ``make views``
+     - GDS of both layouts, whole sign-off runs, release runs and views,
+       ``SIGNOFF PASS`` for the released layout and ``SIGNOFF OPEN`` for
+       the ECO, the four-state check on the elaborated RTL passing
+     - 6
+     - 0 (worst slack +9.7)
+     - 0
+     - +4.3 at FF
+     - 0
+     - 0 (router and deck)
+     - 35,428
+     - release_1_2.rst
