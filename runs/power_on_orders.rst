@@ -61,8 +61,8 @@ access from the APB side's power-on state.
 
 The four-state check passed on the 1.1 RTL as written in both orders.
 Icarus takes an unknown condition as false, so the unknown acknowledge left
-the core waiting for the APB side. On the 1.1 netlist from ``make synth`` (17,346 um2) the
-1.1 order passed and the new one failed::
+the core waiting for the APB side. On the 1.1 netlist from ``make synth``
+(17,346 um2) the 1.1 order passed and the new one failed::
 
    itlb_req_ready  51812 samples, 51812 unknown (first at clk cycle 1346, 1494.901 ns), 0 of 15 reset samples not 0  FAIL
    apb_pready      6051 samples, 5743 unknown (first at pclk cycle 157, 1563.750 ns), 0 of 299 reset samples not 0  FAIL
@@ -82,9 +82,8 @@ patch gained ``--elaborated``. Yosys reads the RTL as synthesis does
 cell as black boxes), and ``proc`` and ``pmuxtree`` write every process as
 two-input multiplexers, which ``write_verilog`` gives as ``?:``. Icarus
 merges the two inputs of a ``?:`` whose select is unknown, so an unknown
-acknowledge no longer reads as false.
-No optimization runs, and Yosys's own model of its bitwise multiplexer
-(``simlib.v``) compiles with the result.
+acknowledge no longer reads as false. No optimization runs, and Yosys's own
+model of its bitwise multiplexer (``simlib.v``) compiles with the result.
 
 ``make eco-tests-released`` with this mode, on the 1.1 RTL, passed the 1.1
 order and failed the new one, as the synthesized netlist does::
