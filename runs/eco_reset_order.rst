@@ -13,9 +13,9 @@ the record "Power-on in either order".
 Review
 ------
 
-The change's plan was reviewed before the patch was written, by a reviewer
-with only the interface specification's sections Configuration copies and
-Resets and the plan. Its findings are rows E1 to E3 of the design review,
+The change's plan was reviewed before the patch was written, from the
+interface specification's sections Configuration copies and Resets and the
+plan alone. Its findings are rows E1 to E3 of the design review,
 section Power-on reset order. E1 found that the release rule must require
 ``clk`` to run before either reset rises, which the interface specification
 now states. E2 asked for the arrivals below. E3 needs no change.
@@ -24,13 +24,19 @@ Tests on 1.1
 ------------
 
 ``make eco-tests-released`` applies the change's bench patch alone to the
-released sources. Four of the twelve bench runs fail, each with ``rst_n``
-released first and a random directory base read back after the power-on,
-and the four-state check fails on 1.1's synthesized netlist with ``rst_n``
-first (ports never open, 51,812 unknown samples on each ready output). On
-1.1's RTL the four-state check passes in both orders, because Icarus takes an
-unknown condition as false, so that one demand of the issue is not met on the
-RTL. The lines are in the record "Power-on in either order".
+released sources and runs the change's tests on them. In its run at commit
+``e737e4a``, four of the twelve bench runs failed, each with ``rst_n``
+released first and a random directory base read back after the power-on.
+
+The four-state check ran in three forms there. On the RTL as written it
+passed in both orders, because Icarus takes an unknown condition as false
+and the unknown acknowledge from the APB side left the core waiting. On the
+RTL as Yosys elaborates it into multiplexers, where an unknown select gives
+an unknown result, and on 1.1's synthesized netlist, it passed the 1.1
+order and failed with ``rst_n`` first. The ports never opened, and each
+ready output was unknown in all 51,812 of its samples. The lines, and a
+sweep of the ``miss`` stream over 800 random starts on 1.1 and on the ECO,
+are in the record "Power-on in either order".
 
 The change
 ----------
@@ -116,8 +122,12 @@ Sign-off
 
 ``signoff run signoff/pickaxe_mmu_reset_order.toml`` on the ECO's database,
 with the change's synthesized netlist as ``files.synth``, ended ``SIGNOFF
-OPEN`` with 29 checks passing and one open. The frozen check and the goals,
-set from the plan before the run, read::
+OPEN`` with 29 checks passing and one open. This was the development run on
+the sources of commit ``fbb6f5e``. Its ``record`` check found no figures of
+this configuration in ``runs/signoff.csv``, wrote them there without
+comparing and counted as not applicable. The release runs of the record
+"Release 1.2" compare those figures and count 30 passed. The frozen check
+and the goals, set from the plan before the run, read::
 
    PASS  frozen       5 of 5 items passed
    goals cells_added | 7 (at most 7)

@@ -51,13 +51,44 @@ entry at ``00006d715ffa1e28``, which is base 0x6D71_5FFA_0000 plus ASID 0x3C5.
 The core had loaded a snapshot that the APB side held before its reset, and
 the refill after ``presetn`` copied it back.
 
-Whether a start shows the hazard depends on the seed. On the ``miss`` stream
-with ``rst_n`` first, 45 of 300 seeds failed at 3.6 ns, 4 of 40 at 9.3 ns,
-5 of 60 at 14.2 ns and none of 60 at 19.1 ns. The committed runs use seeds
-that fail on 1.1, except the run at 20.4 ns. None of 150 runs with
-``presetn`` first failed, over five streams, five timelines and six seeds.
-Every failure was in the reload. No seed showed the core serving a register
-access from the APB side's power-on state.
+Whether a start shows the hazard depends on the seed. The ``miss`` stream
+was swept over Verilator random starts 1 to 100 at each of eight timelines,
+five with ``rst_n`` first at 3.6 to 23.5 ns and ``presetn`` at 1.5 us, and
+three with ``presetn`` first. The sweep ran the bench executables that sign-off
+had built, on the sources of commit ``1a1863d``, from the 1.1 RTL with the
+bench patch (``make eco-tests-released``) and from the ECO's patched copy
+(``make eco-bench``). From the copy's folder under ``build/eco``, with
+``bench`` naming the executable under ``build/signoff``, it was::
+
+   for timeline in core_first,3.6,1500 core_first,9.3,1500 core_first,14.2,1500 \
+       core_first,19.1,1500 core_first,23.5,1500 apb_first,400,31.2 apb_first,900,33.9 \
+       apb_first,2000,47.5; do
+     failed=
+     for seed in $(seq 100); do
+       $bench +test=miss +power_on=${timeline%%,*} +rise_ns=${timeline#*,} \
+         +verilator+rand+reset+2 +verilator+seed+$seed | grep -qx 'BENCH PASS' || failed="$failed $seed"
+     done
+     echo "$timeline failed:$failed"
+   done
+
+On 1.1 it printed the following, 33 failures in 800 runs, all with
+``rst_n`` first. Each failing run, repeated with its log kept, read a random
+directory base after the power-on::
+
+   core_first,3.6,1500 failed: 3 7 9 19 24 29 40 46 49 50 55 64 82 92 95 98
+   core_first,9.3,1500 failed: 3 19 24 29 50 55 64 82 95 98
+   core_first,14.2,1500 failed: 3 19 29 50 55 82 95
+   core_first,19.1,1500 failed:
+   core_first,23.5,1500 failed:
+   apb_first,400,31.2 failed:
+   apb_first,900,33.9 failed:
+   apb_first,2000,47.5 failed:
+
+The committed runs use seeds that fail on 1.1, except the run at 20.4 ns.
+Every failure was in the reload. No run showed the core serving a register
+access from the APB side's power-on state. The sweeps first made for this
+record, over other seed counts and streams, were not kept as commands, and
+this sweep replaces their figures.
 
 The four-state check passed on the 1.1 RTL as written in both orders.
 Icarus takes an unknown condition as false, so the unknown acknowledge left
@@ -106,15 +137,14 @@ The ECO
 
 Before the patches were assembled, the ECO's RTL was copied to
 ``build/eco_rtl/rtl`` and read through a design file under
-``build/eco_check``. All twelve runs passed, and so did the ``miss`` stream
-over 100 seeds at each of eight timelines, five with ``rst_n`` first (3.6 to
-23.5 ns) and three with ``presetn`` first. Every run also passed from the
-all-ones start and from three more seeds. The four-state check passed in both
-orders on the RTL and on the netlist that ``make synth
+``build/eco_check``. All twelve runs passed, and every run also passed from
+the all-ones start and from three more seeds. The four-state check passed in
+both orders on the RTL and on the netlist that ``make synth
 FLOW_VARIANT=eco_slots6`` built from those files (17,326 um2), and gatesim
 passed all twelve runs on that netlist from seeds 1 to 3 and from all ones.
 With the patches as committed, ``make eco-bench`` passed all twelve runs
-(16 of 16 items), and the ECO's own sign-off run and ``make signoff`` repeat
+(16 of 16 items), and the sweep above found no failure in its 800 runs on
+the ECO's copy. The ECO's own sign-off run and ``make signoff`` repeat
 the bench, gatesim and the four-state check on the final netlist, as the
 record "Power-on reset order as an ECO" shows.
 
@@ -127,8 +157,8 @@ record "Power-on reset order as an ECO" shows.
    * - bench, RTL
      - 8 of 12 runs pass
      - 12 of 12
-   * - bench, ``miss`` over 100 seeds at eight timelines
-     - not run
+   * - power-on sweep, ``miss`` over 100 seeds at eight timelines
+     - 767 of 800 runs pass
      - 800 of 800
    * - four-state check, RTL as written
      - passes in both orders
@@ -155,6 +185,6 @@ Yosys's reading of the RTL, so a fault in that reading would be shared with
 synthesis. The register-access part of the hazard never showed on 1.1, so no
 run proves that the bench catches it. The named seeds pick start states of
 this build of the 1.1 RTL, and the same seed gives another state on other
-RTL or on a netlist, where gatesim adds seeds of its own. The helper sweeps
-over 100 seeds ran before the data-word upsets were merged into the errors
-run and were not repeated after.
+RTL or on a netlist, where gatesim adds seeds of its own. The sweep covers
+only the ``miss`` stream, and it is run by hand, not by ``make`` or CI. The
+other streams run with the new orders only at their committed seeds.

@@ -29,7 +29,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - not run
      - not run
      - cell area 15,954 to 17,333
-     - synthesis_walk_slots.rst
+     - "Trial synthesis and the choice of WALK_SLOTS"
    * - placement, repair without margin
      - detailed placement
      - 6
@@ -39,7 +39,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - not run
      - not run
      - not recorded
-     - placement.rst
+     - "Placement at WALK_SLOTS 6"
    * - placement, repair with 20 ps margin
      - detailed placement
      - 6
@@ -49,7 +49,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - not run
      - not run
      - 33,894
-     - placement.rst
+     - "Placement at WALK_SLOTS 6"
    * - scan chains, clock tree and repair
      - clock tree
      - 6
@@ -59,7 +59,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - not run
      - not run
      - 33,894
-     - route_first_pass.rst
+     - "First pass through scan, clock tree and routing"
    * - global route and repair
      - global route
      - 6
@@ -69,7 +69,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - not run
      - 33,894
-     - route_first_pass.rst
+     - "First pass through scan, clock tree and routing"
    * - detailed route, first iteration
      - detailed route, unfinished
      - 6
@@ -79,7 +79,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 42,576 after the first iteration
      - 33,894
-     - route_first_pass.rst
+     - "First pass through scan, clock tree and routing"
    * - two-cut via stacks, same clock tree database
      - detailed route, first iteration
      - 6
@@ -89,7 +89,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 13,594 after the first iteration
      - 33,894
-     - first_signoff.rst
+     - "Routing to GDS and the first whole sign-off run"
    * - first layout: outline for the finished block, stock clock tree
      - GDS, whole sign-off run
      - 6
@@ -99,7 +99,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 0 (router and deck)
      - 35,428
-     - first_signoff.rst
+     - "Routing to GDS and the first whole sign-off run"
    * - second layout: wider M9, denser M8, M8 over the arrays, designed trunk
      - detailed route, stopped
      - 6
@@ -109,7 +109,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 88 after seven iterations
      - 35,428
-     - first_signoff.rst
+     - "Routing to GDS and the first whole sign-off run"
    * - final layout: the first, with the routed-block repair (no swap)
      - GDS, whole sign-off run recorded
      - 6
@@ -119,7 +119,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 0 (router and deck)
      - 35,428
-     - first_signoff.rst
+     - "Routing to GDS and the first whole sign-off run"
    * - power grid trials on the first layout's routed block
      - sign-off power and drop only
      - 6
@@ -129,7 +129,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - not run
      - deck's M7 to M9 rules clean on the final grid
      - 35,428
-     - power_grid.rst
+     - "Power grid across the array field"
    * - scan chains stitched in tree order, designed trunk
      - clock tree
      - 6
@@ -139,7 +139,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - not run
      - not run
      - not recorded
-     - scan_hold.rst
+     - "Scan chain order and hold buffers after the clock tree"
    * - routed-block ECO on the first layout
      - GDS, sign-off slack, routing, drc and lvs
      - 6
@@ -149,7 +149,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 0 (router and deck)
      - 35,428
-     - eco_hold.rst
+     - "Hold repair on the routed block"
    * - closing layout, first route: trunk at double width
      - detailed route, stopped
      - 6
@@ -159,7 +159,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 51 M5 rect-only, unchanged over the last three of eleven iterations
      - not recorded
-     - closing_signoff.rst
+     - "Closing run: grid across the arrays, designed trunk, tree-ordered scan and ECO"
    * - closing layout
      - GDS, whole sign-off run recorded
      - 6
@@ -169,7 +169,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 0 (router and deck)
      - 35,428
-     - closing_signoff.rst
+     - "Closing run: grid across the arrays, designed trunk, tree-ordered scan and ECO"
    * - leaves regrouped after the tree, closing layout's placed database
      - global route (4 threads)
      - 6
@@ -179,7 +179,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - not run
      - 35,428
-     - clock_slew.rst
+     - "Clock slew at the leaves of the gated trees"
    * - final layout, ``make signoff`` from synthesis
      - GDS, whole sign-off run recorded, ``SIGNOFF PASS``
      - 6
@@ -189,7 +189,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 0 (router and deck)
      - 35,428
-     - clock_slew.rst
+     - "Clock slew at the leaves of the gated trees"
    * - release 1.0, ``make signoff`` on a clean clone, then ``--release``
      - GDS, whole sign-off run and release run, ``SIGNOFF PASS``
      - 6
@@ -199,7 +199,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 0 (router and deck)
      - 35,428
-     - release.rst
+     - "Release 1.0"
    * - release 1.1, ``make signoff`` on a clean clone, then ``--release``
        and ``make views``
      - GDS, whole sign-off run, release run and views, ``SIGNOFF PASS``
@@ -210,7 +210,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 0 (router and deck)
      - 35,428
-     - release_1_1.rst
+     - "Release 1.1"
    * - single-bit errors in data words, ``make function``
      - function group, mutants 30 of 30 and 20 of 20
      - 6
@@ -220,7 +220,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - not run
      - not run
      - not measured
-     - data_upsets.rst
+     - "Single-bit errors in data words"
    * - power-on in either order, release 1.1 and the 1.2 ECO
      - bench, four-state check and gatesim of the synthesized netlist
      - 6
@@ -230,7 +230,18 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - not run
      - not run
      - cell area 17,346 (1.1) and 17,326 (ECO)
-     - power_on_orders.rst
+     - "Power-on in either order"
+   * - power-on sweep of the ``miss`` stream over 100 random starts at
+       eight timelines, on sign-off's bench executables at ``1a1863d``
+     - bench, 800 runs each on 1.1 (33 fail) and on the ECO (none fail)
+     - 6
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+     - "Power-on in either order"
    * - release 1.2 ECO on release 1.1's database, ``make eco`` and the
        change's sign-off run
      - GDS, whole sign-off run, ``SIGNOFF OPEN`` (one register undecided
@@ -242,7 +253,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 0 (router and deck)
      - 35,428
-     - eco_reset_order.rst
+     - "Power-on reset order as an ECO"
    * - release 1.2, ``make gds`` on a clean clone, then ``make signoff``,
        ``--release`` for both configurations and ``make views``
      - GDS of both layouts, whole sign-off runs, release runs and views,
@@ -255,7 +266,7 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 0 (router and deck)
      - 35,428
-     - release_1_2.rst
+     - "Release 1.2"
    * - release 1.2 at ``e737e4a``, ``make signoff`` on a clean clone with
        an empty ``build/``, ``--release`` for both configurations and
        ``make views``
@@ -269,4 +280,4 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0
      - 0 (router and deck)
      - 35,428
-     - release_1_2.rst
+     - "Release 1.2"
