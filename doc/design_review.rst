@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below was shown with a failing case,
-and the plan was changed before the RTL was written. A row is passed when its
-covering run passes on the current RTL. The bench's runs are those of
+The plan was reviewed before design work, from the requirements and the
+plan alone. Each finding below was shown with a failing case, and the plan
+was changed before the RTL was written. A row is passed when its covering
+run passes on the current RTL. The bench's runs are those of
 ``signoff run --only lock,design,bench``. A row that rests on placed timing or
 on the floorplan check stays open until those runs are made.
 
@@ -99,9 +99,10 @@ First review
      - medium
      - Rows, gap and north band take 112 um and the south band the rest, 34
        to 38 um.
-     - placement run (placed utilization 53.9 % in a core 145.26 um
-       high), floorplan check in CI, final run of the record "Clock slew
-       at the leaves of the gated trees" (finished utilization 53.2 %)
+     - placement run of the record "Placement at WALK_SLOTS 6" (placed
+       utilization 53.9 % in a core 145.26 um high), floorplan check in
+       CI, final run of the record "Clock slew at the leaves of the gated
+       trees" (finished utilization 53.2 %)
      - passed
    * - R10
      - The walk step's 64-bit add and residue check came to about 1,250 ps
@@ -109,8 +110,9 @@ First review
      - medium
      - The sum is registered and its residue checked in the next stage, beside
        the lockstep compare. The request still leaves at edge 4.
-     - final run (extracted timing at SS), ``test=workload`` (walk step
-       figure, 5 cycles)
+     - final run of the record "Clock slew at the leaves of the gated trees"
+       (extracted timing at SS), ``test=workload`` (walk step figure,
+       5 cycles)
      - passed (routed at SS with +8.3 ps of setup slack, walk step 5
        cycles)
 
@@ -120,10 +122,11 @@ and SRAM-read stages at SS, the port budgets, the port-register skew, the
 drop at the planned bump pitch and strap cover, the 3-bit L2 id for six slots,
 and the cell and SLVT estimates. The drop was not borne out by the first
 layout, whose M8 stopped at every array (6.74 % on ``VDD``). With M8 carried
-across the array field the final run measured 1.17 % on ``VDD`` and 1.60 %
-on ``VSS``. The first synthesis has since put the cells
-below the estimate at every legal size, and the design takes six walk slots
-(design specification, section Size).
+across the array field the final run of the record "Clock slew at the leaves
+of the gated trees" measured 1.17 % on ``VDD`` and 1.60 % on ``VSS``. The
+first synthesis has since put the cells below the estimate at every legal
+size, and the design takes six walk slots (design specification, section
+Size).
 
 Second review
 -------------
@@ -146,13 +149,15 @@ A second review of the plan worked through hazards that cross the units.
        no logic shared. A script checks that the final netlist holds two
        complete walkers with equal flop counts.
      - ``scripts/check_walkers.py`` on the final netlist. On the floorplan
-       database of a trial run at ``WALK_SLOTS`` 4 it passed with 6,569 and
-       6,722 cells and 1,019 flops in each walker, and it failed on a copy
-       with three of walker B's flops removed. On the globally routed
-       database at six slots, after repair, it passed with 8,214 and 8,348
-       cells and 1,292 flops in each walker (``make check-walkers``). On the
-       final run's database it passed with 8,167 and 8,412 cells and 1,292
-       flops in each walker.
+       database of a trial run at ``WALK_SLOTS`` 4 (record "Placement at
+       WALK_SLOTS 6") it passed with 6,569 and 6,722 cells and 1,019 flops
+       in each walker, and it failed on a copy with three of walker B's
+       flops removed. On the globally routed database at six slots, after
+       repair (record "First pass through scan, clock tree and routing"),
+       it passed with 8,214 and 8,348 cells and 1,292 flops in each walker
+       (``make check-walkers``). On the database of the final run of the
+       record "Clock slew at the leaves of the gated trees" it passed with
+       8,167 and 8,412 cells and 1,292 flops in each walker.
      - passed
    * - 2
      - A lookup already in the pipeline when a purge is accepted misses and
@@ -273,15 +278,16 @@ Power-on reset order
 --------------------
 
 The change of release 1.2, which lets either reset be released first at
-power-on, was reviewed before its patch was written. The reviewer had no part
-in the change and had only the interface specification's sections
-Configuration copies and Resets and the change's plan, which gave its logic,
-the crossing it adds and where its cells go. The review worked power-on in
-both orders, each reset alone during a reload and during a refill, both
-resets overlapping, and each reset alone in mid-traffic. It found the fault
-E1 in the release rule and the margin E2, and noted E3. The runs named are
-those of the change's bench (``make eco-bench``), its four-state reset check
-and the change's layout run.
+power-on, was reviewed before its patch was written. The review was held
+apart from the design of the change and worked only from the interface
+specification's sections Configuration copies and Resets and the change's
+plan, which gave its logic, the crossing it adds and where its cells go.
+The review worked power-on in both orders, each reset alone during a reload
+and during a refill, both resets overlapping, and each reset alone in
+mid-traffic. It found the fault E1 in the release rule and the margin E2,
+and noted E3. The runs named are those of the change's bench
+(``make eco-bench``), its four-state reset check and the change's layout
+run.
 
 .. list-table::
    :header-rows: 1

@@ -3,8 +3,8 @@ Integration notes
 
 Pickaxe-MMU is delivered as one hard block, ``pickaxe_mmu``, for placement in
 each core beside the load-store unit and the L2 controller, which abut its
-south edge. These notes list what the chip team receives and what the block
-expects from its surroundings. Port behaviour is in the interface
+south edge. These notes list what chip integration receives and what the
+block expects from its surroundings. Port behaviour is in the interface
 specification, and the floorplan, clock tree and power grid are in the design
 specification.
 
@@ -169,10 +169,11 @@ port delays name the clock pin of the register nearest that mean on the TT
 tree as their reference pin. A reader times that pin's latency at its own
 corner. Sign-off reads the constraints at each corner anew and picks the
 register nearest that corner's mean. At SS and FF that register lies up to 3
-ps from this one, and the port slacks differ by as much. Each file begins
-with the constraints' own ``set_units`` line, times in picoseconds and
-capacitances in femtofarads. The derates on the arrays and the sensor name
-their cells in any library, so one file serves every corner.
+ps from this one on the final database of commit ``ae78b21``, and the port
+slacks differ by as much. Each file begins with the constraints' own
+``set_units`` line, times in picoseconds and capacitances in femtofarads. The
+derates on the arrays and the sensor name their cells in any library, so one
+file serves every corner.
 
 Models against the flat block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,14 +189,15 @@ which the model does not have, so both timings read each of them as a number,
 the budget plus that pin's clock arrival on the flat block at the corner, late
 for a longest delay and early for a shortest, as OpenSTA takes the reference
 pin. On the flat block these numbers give the slacks of the written file to
-within 0.001 ps, except at the ports that an exception with
-``-ignore_clock_latency`` names, where OpenSTA drops the reference pin's
-latency. The four exceptions that name pins inside the block are left out of
-both timings. The reset inputs have no budget of their own, so both timings
-give them one of 0 ps at the mean arrival of their clock. In ``shift``,
-``scan_en`` stays free in both, since OpenSTA stops the clock at every gate
-whose test enable is held at 1 on the flat block, and the model's scan ports
-are timed once more with ``scan_en`` held at 1 and must keep their slacks.
+within 0.001 ps (record "Timing views against the flat block", release 1.1
+models), except at the ports that an exception with ``-ignore_clock_latency``
+names, where OpenSTA drops the reference pin's latency. The four exceptions
+that name pins inside the block are left out of both timings. The reset
+inputs have no budget of their own, so both timings give them one of 0 ps at
+the mean arrival of their clock. In ``shift``, ``scan_en`` stays free in both,
+since OpenSTA stops the clock at every gate whose test enable is held at 1 on
+the flat block, and the model's scan ports are timed once more with
+``scan_en`` held at 1 and must keep their slacks.
 The models carry the block's derates, and the top's derates in the ``func``
 file stay on the ports' drivers with the model's own derate set to 1, as
 above.
@@ -296,14 +298,14 @@ The budget is 2 % static drop at the sensor's 0.5 mW. At the 0.7 V of the
 typical corner that is 14 mV at about 0.71 mA, so the path from the bump to
 the sensor's supply pins may have at most about 20 ohm. The final run
 (record "Clock slew at the leaves of the gated trees") measured 0.075 %
-(0.53 mV) on ``VDD_SNS`` with the bump taken as an ideal source. The package must bring ``VDD_SNS`` to that bump from a source separate
-from the core's ``VDD``, at the same voltage, and its own drop adds to the
-block's.
+(0.53 mV) on ``VDD_SNS`` with the bump taken as an ideal source. The package
+must bring ``VDD_SNS`` to that bump from a source separate from the core's
+``VDD``, at the same voltage, and its own drop adds to the block's.
 
 Pin order
 ---------
 
-The 592 south pins follow the order that the neighbours froze, from west to
+The 592 south pins follow the order frozen with both neighbours, from west to
 east ``itlb_req``, ``itlb_rsp``, ``dtlb_req``, ``dtlb_rsp``, ``hint_req``,
 ``hint_rsp``, ``l2_req``, ``l2_rsp``, each bus from bit 0 in the west to its
 top bit in the east. The order is the contract. The positions follow from the
@@ -350,11 +352,13 @@ before a core reset cannot be taken for the answer to the access that the APB
 side sends again after it. The block is not specified for function with a
 slower ``clk``.
 
-On the final layout, ``make clock-report`` gives ``clk`` an insertion delay of
-248 to 328 ps at SS (mean 293 ps) and 151 to 220 ps at FF (mean 186 ps)
-across its 6,358 registers, and the arrays are clocked between 13 ps before
-and 37 ps after that mean at SS. The port registers lie within 39.2 ps of
-their mean at SS, 33.5 ps at TT and 30.4 ps at FF in the final run's sign-off.
+On the final layout of record "Clock slew at the leaves of the gated trees",
+which releases 1.0 and 1.1 keep, ``make clock-report`` gives ``clk`` an
+insertion delay of 248 to 328 ps at SS (mean 293 ps) and 151 to 220 ps at FF
+(mean 186 ps) across its 6,358 registers, and the arrays are clocked between
+13 ps before and 37 ps after that mean at SS. The port registers lie within
+39.2 ps of their mean at SS, 33.5 ps at TT and 30.4 ps at FF in that run's
+sign-off.
 
 Scan
 ----
@@ -375,6 +379,7 @@ Static drop in the block is held to 2.5 % on ``VDD`` and ``VSS`` and 2 % on
 and macro pins. The drop of the package and of any chip-level network above
 the bumps adds to this. The chip's own budget must therefore leave the block
 its full share below the bumps and hold the drop above them to what remains
-of the chip's limit. The final run measured 1.17 % (8.2 mV) on ``VDD`` and
-1.60 % (11.2 mV) on ``VSS`` at the workload's 128.4 mW at TT, with each
-array drawing the power that the specification gives it on top of its model.
+of the chip's limit. The final run (record "Clock slew at the leaves of the
+gated trees") measured 1.17 % (8.2 mV) on ``VDD`` and 1.60 % (11.2 mV) on
+``VSS`` at the workload's 128.4 mW at TT, with each array drawing the power
+that the specification gives it on top of its model.

@@ -67,6 +67,10 @@ pipeline.
 Sizes and results
 -----------------
 
+The results are from ``make model`` with Rumur 2025.02.02 at commit
+``1a1863d``, whose models are those of commit ``5ed5ee3``. Memory is the
+peak resident size of a second run of the same binaries.
+
 .. list-table::
    :header-rows: 1
 
@@ -89,10 +93,10 @@ Sizes and results
      - 6,894,748
      - 8,458,046
    * - run time (4 threads)
-     - 106 s
-     - 162 s
+     - 110 s
+     - 158 s
    * - memory
-     - 550 MB
+     - 551 MB
      - 675 MB
 
 A retried request counts again against the bound. Every counterexample below

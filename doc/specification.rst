@@ -405,7 +405,7 @@ Size
 
 The first synthesis (ORFS with Yosys at the WC corner, counting both walker
 copies and the 19 macros) gave the cell counts below for each legal value of
-``WALK_SLOTS``.
+``WALK_SLOTS`` (record "Trial synthesis and the choice of WALK_SLOTS").
 
 .. list-table::
    :header-rows: 1
@@ -464,12 +464,16 @@ The plan sized the core for about 7,500 um2 of logic after repair. At 54 %
 utilization, counting cells, taps and macros over the core, that core is
 19,602 / 0.54, about 36,300 um2, and an aspect of 1.6 to 1 makes it about
 241 um wide and 150.6 um high. The outline was fixed at RTL freeze from the
-synthesized area. Synthesis gives 5,987 um2 of logic once every flop is a scan
-flop, and taps, repair, the clock tree and hold buffers added 17 % to that in
-the first pass through routing, so the core is sized for 12,102 + 5,987 x 1.17
-um2 at 54 %. That makes a core of 35,428 um2 and a die of 240.73 x 150.66 um,
-within 2 % of the planned core. The widths and heights below are derived for
-the planned core and are checked against the frozen outline.
+synthesized area, in commit ``db855bb``. The logic then came to 5,987 um2
+once every flop was a scan flop, a figure whose run was not recorded, and
+taps, repair, the clock tree and hold buffers had added 17 % to that in the
+first pass through routing (record "Routing to GDS and the first whole
+sign-off run"). The core is sized for 12,102 + 5,987 x 1.17 um2 at 54 %.
+That makes a core of 35,428 um2 and a die of 240.73 x 150.66 um, within 2 %
+of the planned core. The widths and heights below are derived for the planned
+core and are checked against the frozen outline. In release 1.0's build the
+floorplan stage reports 18,095 um2 of cells and macros, 5,993 um2 of them
+logic.
 
 The arrays form four way-pair slices. Slice s holds ways 2s and 2s + 1 on
 either side of a vertical logic channel of about 16 um, with the array pins
@@ -518,10 +522,9 @@ The sensor sits in the gap between slices 1 and 2, clear of every channel.
 With its 3 um cell keep-out it needs 18 um of the gap's 20 um. Its center lies
 on the core's vertical center line and 38.6 + 42 + 10 = 90.6 um above the
 south edge. The block center is 75.3 um above that edge, so the sensor lies
-about 15 um from the center, inside the 20 um that the power-management team
-asks for. The nearest channels, of slices 1
-and 2, stay about 12 um away on either side. No routing on M1 to M4 passes
-over the sensor.
+about 15 um from the center, inside the 20 um that the requirements allow.
+The nearest channels, of slices 1 and 2, stay about 12 um away on either
+side. No routing on M1 to M4 passes over the sensor.
 
 The south edge carries 592 pins, one every 0.41 um over the 241 um edge. They
 alternate between M5 and M7, so each layer carries 296 pins at about 0.81 um,
@@ -627,8 +630,8 @@ The interface specification and a Python reference model (in ``model/``) come
 before the RTL. The model implements the interface specification at the level
 of transactions and gives the bench its expected responses, results and
 register contents. The self-checking testbench is written from the interface
-specification by an engineer other than the RTL's author. It runs as twelve
-runs, selected by name, which together take less than 40 seconds.
+specification alone, independently of the RTL. It runs as twelve runs,
+selected by name, which together take less than 40 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -797,14 +800,13 @@ The project's own scripts cover what the command does not measure.
    * - ``scripts/check_walkers.py``
      - The final netlist holds two complete walkers with equal flop counts.
 
-CI runs ``signoff run --only lock,design,bench``, the flow through global
-placement, the floorplan check and ``signoff run --early`` on every landing.
-``make signoff`` rebuilds the block from a clean checkout to GDS and runs the
-command and the scripts. A target that is not yet met stands in
-``signoff/pending`` with its figure.
+CI runs ``signoff run --only lock,design,bench,coverage,mutants``, the
+change's bench, the four-state reset checks, the flow through global
+placement, the floorplan check and ``signoff run --early`` on every
+landing. ``make signoff`` rebuilds the block from a clean checkout to
+GDS and runs the command and the scripts. A target that is not yet met
+stands in ``signoff/pending`` with its figure.
 
-The eleven bench runs pass under ``signoff run --only lock,design,bench`` on
-the current RTL, and ``make model`` passes. The cell counts and areas in
-section Size are from the first synthesis, the placed design's figures are in
-the run records, and every other figure in this document is a plan or an
-estimate until ``make signoff`` has run.
+The cell counts and areas in section Size are from the first synthesis, and
+the figures of the placed and finished block are in the run records. Every
+other figure in this document is a plan or an estimate.

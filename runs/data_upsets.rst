@@ -13,8 +13,9 @@ group.
 Cause
 -----
 
-In the final run of release 1.1, two of the 50 mutants drawn survived, both in
-the syndrome of a data word::
+In ``make signoff`` on a clean clone of commit ``3bb086c`` (record "Release
+1.1"), two of the 50 mutants drawn survived, both in the syndrome of a data
+word::
 
    2,all,survived,,"rtl/pickaxe_secded_decoder.sv:30: u_translate.g_slice[1].u_slice.u_data_decoder_1.syndrome[5] inverted in 'syndrome == 6'(p)', ..."
    110,control,survived,,"rtl/pickaxe_walk_cache.sv:64: 'syndrome_of[j] ^ codeword[p]' inverted in 'syndrome_of[j] ^ codeword[p]', ..."
@@ -138,7 +139,7 @@ line, and with only the walk-cache model's disabled the run failed at line
    :header-rows: 1
 
    * - figure
-     - release 1.1 final run
+     - release 1.1, ``make signoff`` at ``3bb086c``
      - this change
    * - mutants caught, all modules
      - 29 of 30

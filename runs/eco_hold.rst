@@ -1,8 +1,9 @@
 Hold repair on the routed block
 ===============================
 
-The final layout of Pickaxe-MMU missed hold at FF by 1.46 ps on one path,
-from ``scan_in[0]`` through two RVT buffers (``hold14473`` and
+The final layout of Pickaxe-MMU in the record "Routing to GDS and the first
+whole sign-off run" missed hold at FF by 1.46 ps on one path, from
+``scan_in[0]`` through two RVT buffers (``hold14473`` and
 ``scan_in_buffer_0``) to the SI pin of chain 0's first flop,
 ``u_translate.g_slice[0].u_slice.tag_word[95]``, in both modes. The repair
 after routing could only swap threshold flavours, and both buffers were RVT
@@ -17,10 +18,11 @@ Two things kept the old step from mending the path. A hold buffer needs new
 wires, and ``detailed_route`` in this OpenROAD build tracks and routes every
 regular net again, whether it has a wire or not. On the routed block with
 six changed nets, track assignment handled 210,358 vertical wires, about as
-many as a route from scratch (209,575), and the first iteration had reached
-19.8 GB at 30 % after six minutes when it was stopped. The old step also read
-the constraints before the extracted parasitics, so its port budgets counted
-from other clock arrivals than sign-off's, and it showed the miss as 7.6 ps.
+many as that layout's route from scratch (209,575), and the first iteration
+had reached 19.8 GB at 30 % after six minutes when it was stopped. The old
+step also read the constraints before the extracted parasitics, so its port
+budgets counted from other clock arrivals than sign-off's, and it showed the
+miss as 7.6 ps.
 With the parasitics read first, the flow and sign-off agree to 0.01 ps.
 
 Fix

@@ -1,10 +1,11 @@
 Routing to GDS and the first whole sign-off run
 ===============================================
 
-This record follows the first pass (``runs/route_first_pass.rst``) from its
-unfinished detailed route to a routed GDS and the first whole ``signoff run``
-in both modes, and then to the second layout that the run's misses called
-for. All flow runs used 8 threads unless stated otherwise.
+This record follows the first pass (record "First pass through scan, clock
+tree and routing") from its unfinished detailed route to a routed GDS and the
+first whole ``signoff run`` in both modes, and then to the second layout that
+the run's misses called for. All flow runs used 8 threads unless stated
+otherwise.
 
 Via stacks and detailed routing
 -------------------------------
@@ -33,11 +34,12 @@ iteration of detailed routing fell to a third.
      - 13,594 (18 min)
 
 In the same change the outline was fixed for RTL freeze. Taps, repair, the
-clock tree and hold buffers had added 17 % to the synthesized logic by
-global routing, so ``FLOORPLAN_CELL_GROWTH`` went from 1.03 to 1.17: the die
-became 240.73 x 150.66 um, placement stood at 51.6 % and global routing at
-53.9 %. The functional constraints now give the scan ports half a ``clk``
-period, so the repair after the tree no longer needs false paths of its own.
+clock tree and hold buffers had added 17 % to the synthesized logic by the
+first pass's global routing, so ``FLOORPLAN_CELL_GROWTH`` went from 1.03 to
+1.17: the die became 240.73 x 150.66 um, placement stood at 51.6 % and global
+routing at 53.9 %. The functional constraints now give the scan ports half a
+``clk`` period, so the repair after the tree no longer needs false paths of
+its own.
 
 The detailed route of that layout (the stock clock tree) converged in 51
 minutes, and fill, the final report and the GDS took 4 more::
@@ -149,13 +151,13 @@ beside the walk-cache arrays (x 150 to 170 um, y 20 to 30 um)::
    Rect Only           45      0      0      0      0
    Short                0      0      6      1      3
 
-It was stopped in its seventh iteration, with too little of the session left
-for another layout, and the flow went back to the first layout's grid. The
-second layout's static drop was therefore not measured. Its clock tree was the
-designed trunk of the plan (21 BUFx16f buffers from the north pin to four taps
-at the slice feet, four across the south band and seven for the clock gates,
-with the tree builder working only below them). On the first layout's
-placement that trunk gave, with placement parasitics:
+It was stopped in its seventh iteration. No further layout was tried, and the
+flow went back to the first layout's grid. The second layout's static drop was
+therefore not measured. Its clock tree was the designed trunk of the plan (21
+BUFx16f buffers from the north pin to four taps at the slice feet, four across
+the south band and seven for the clock gates, with the tree builder working
+only below them). On the first layout's placement that trunk gave, with
+placement parasitics:
 
 .. list-table::
    :header-rows: 1

@@ -1,14 +1,15 @@
 Power grid across the array field
 =================================
 
-The first whole sign-off run measured a static drop of 6.74 % on ``VDD`` and
-3.86 % on ``VSS`` against the 2.5 % limit. In that grid the core's M8 straps
-stopped at every array, since pdngen keeps a core grid out of a macro that has
-a grid of its own, so each array was fed only along the M9 straps that cross
-it. The worst ``VDD`` point was the west tag array of slice 0, whose nearest
-``VDD`` bump column overhangs the west edge with no strap under its pad. The
-worst ``VSS`` points were the arrays at x = 198 um, which stand half-way
-between two ``VSS`` bump columns.
+The recorded sign-off run of the first layout (record "Routing to GDS and the
+first whole sign-off run", section "Sign-off run of the final layout")
+measured a static drop of 6.74 % on ``VDD`` and 3.86 % on ``VSS`` against the
+2.5 % limit. In that grid the core's M8 straps stopped at every array, since
+pdngen keeps a core grid out of a macro that has a grid of its own, so each
+array was fed only along the M9 straps that cross it. The worst ``VDD`` point
+was the west tag array of slice 0, whose nearest ``VDD`` bump column overhangs
+the west edge with no strap under its pad. The worst ``VSS`` points were the
+arrays at x = 198 um, which stand half-way between two ``VSS`` bump columns.
 
 Each grid below was judged before routing. The first layout's routed block
 had its supply wiring removed and the trial grid built on it by the flow's own

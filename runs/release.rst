@@ -4,9 +4,10 @@ Release 1.0
 Release 1.0 is the block that ``make signoff`` builds from commit
 ``9434300``. Its build inputs (RTL, constraints, flow, sign-off configuration
 and power sources) are those of commit ``e4e7154``; the commit after it only
-recorded the final run. This record covers the three runs that made the
-release on a clean clone of that commit, on a machine that held no earlier
-build, with ``build/`` linked to an empty folder.
+recorded the final run, the one of the record "Clock slew at the leaves of
+the gated trees". This record covers the three runs that made the release on
+a clean clone of that commit, on a machine that held no earlier build, with
+``build/`` linked to an empty folder.
 
 Runs
 ----

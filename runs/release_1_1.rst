@@ -18,8 +18,9 @@ lay in other folders, with ``build/`` linked to an empty folder, ran ``make
 signoff SIGNOFF_CORES=8``. It ended with exit status 0 after 7,245 s. The
 flow took 101 minutes from synthesis to the stream, of which detailed routing
 took 59 minutes. Detailed routing went through the same iterations as the
-final run (13,547, 1,889, 1,252, 20, 4, 0 violations), and the routed-block
-stage printed the same lines as in the record "Release 1.0"::
+final run of the record "Clock slew at the leaves of the gated trees"
+(13,547, 1,889, 1,252, 20, 4, 0 violations), and the routed-block stage
+printed the same lines as in the record "Release 1.0"::
 
    [INFO FLW-0941] routed: worst setup slack -4.2 ps, worst hold slack 4.3 ps
    [INFO FLW-0949] 25 threshold swaps for setup: worst setup slack 7.8 ps
@@ -127,4 +128,4 @@ compare the layouts of the arrays and the sensor, which the stream holds as
 placed cells without layout in both releases. The comparison of the models
 with the flat block runs at SS and FF only, as the record "Timing views
 against the flat block" says with its other limits. The release keeps the
-open items of the README.
+open items of "Pickaxe-MMU", section "Open".

@@ -31,8 +31,9 @@ after 2,318 s::
    SIGNOFF OPEN pickaxe_mmu_reset_order (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, faults
    REGISTER CONE PASS: 1 registers
 
-The ECO printed the lines of its development run, the same 11 fill cells
-removed, 13 nets routed and no marker of the change in its check::
+The ECO printed the lines of its development run on commit ``fbb6f5e``, the
+same 11 fill cells removed, 13 nets routed and no marker of the change in its
+check::
 
    [INFO FLW-0962] 0 markers that the change made:
    [INFO FLW-0958] changed: worst setup slack 10.7 ps, worst hold slack 4.3 ps
@@ -161,9 +162,8 @@ What failed or went unchecked
 The ECO's configuration ends ``SIGNOFF OPEN``, not ``SIGNOFF PASS``, for the
 one register that sign-off's equivalence check leaves undecided, and its
 release run fails for the same reason. The released layout's stages were
-built at commit ``0db432a`` and found up to date at ``1ad0611``, so the clone
-did not start ``make signoff`` from an empty ``build/``. The second clone,
-which did, was the release run for that demand at ``1ad0611``, and the third
-is at ``e737e4a``. The four-state check
-on 1.1's RTL as written cannot fail. On the RTL as Yosys elaborates it and on
-1.1's netlist it does.
+built at commit ``0db432a`` and found up to date at ``1ad0611``, so the first
+clone did not start ``make signoff`` from an empty ``build/``. The second
+clone, which did, is the release build of ``1ad0611``, and the third that of
+``e737e4a``. The four-state check on 1.1's RTL as written cannot fail. On the
+RTL as Yosys elaborates it and on 1.1's netlist it does.

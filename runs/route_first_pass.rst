@@ -63,15 +63,16 @@ exit 1::
 Clock tree
 ----------
 
-The stock trial clocked the arrays on a macro tree of their own and, with
-the SDC read before the tree, repaired against port budgets from the ideal
-clock (``l2_req_addr[14]`` at -159 ps). Here the tree is estimated with
-``set_wire_rc -clock -layer M5`` and built from BUFx12 (LVT), clock nets
-are routed on M5 to M7, and ``SKIP_CTS_REPAIR_TIMING = 1`` leaves the
-repair to ``POST_CTS_TCL``. That hook joins the arrays to the tree, sets
-``::clock_tree_built``, sources the constraints (``FLOW_CONSTRAINTS``),
-buffers ``scan_en``, repairs setup with a 10 ps margin and hold with 15 ps,
-and legalizes.
+A trial with the flow's stock clock tree stage, made before this pass and
+not recorded apart from this line, clocked the arrays on a macro tree of
+their own and, with the SDC read before the tree, repaired against port
+budgets from the ideal clock (``l2_req_addr[14]`` at -159 ps). Here the
+tree is estimated with ``set_wire_rc -clock -layer M5`` and built from
+BUFx12 (LVT), clock nets are routed on M5 to M7, and
+``SKIP_CTS_REPAIR_TIMING = 1`` leaves the repair to ``POST_CTS_TCL``. That
+hook joins the arrays to the tree, sets ``::clock_tree_built``, sources the
+constraints (``FLOW_CONSTRAINTS``), buffers ``scan_en``, repairs setup with
+a 10 ps margin and hold with 15 ps, and legalizes.
 
 Three faults were met on the way. First, the 5 ns scan port budgets in the
 functional constraints meet a 1.111 ns ``clk``, so once the chains drive
@@ -178,7 +179,7 @@ M2, while M7 carried only 4,157 um of the 420,845 um of wire::
    Short                0   1398     44  12308     11    225     33    149      8    186     56    158
    eolKeepOut           0   4521      0    586      0    345      0    139      0    265      0     55
 
-The session ended during its optimization iterations, so there is no DRC
+The run did not finish its optimization iterations, so there is no DRC
 count, no ``5_route.odb`` and no GDS from this pass. The counts point at the
 lower layers: global routing's layer adjustments leave M2 and M3 crowded
 and the upper layers idle, so the next run lowers the usable capacity of M2

@@ -1,14 +1,15 @@
 Scan chain order and hold buffers after the clock tree
-=====================================================
+======================================================
 
 Pickaxe-MMU's 6,598 scan flops are SDFH flops on nine chains, eight on
 ``clk`` and one on ``pclk``. The chains are stitched by location before the
 clock tree is built, and the repair after the tree reads the functional
 constraints with ``scan_en`` free, so that the shift paths are held as well.
 It repairs hold to a 15 ps margin at SS and FF. On the placed database of the
-final layout this repair inserted 5,394 hold buffers with the tree builder's
-own tree and 5,028 with the designed ``clk`` trunk, against 4,008 and 3,832
-endpoints below the margin. This record finds why and changes the chain
+final layout of the record "Routing to GDS and the first whole sign-off run"
+this repair inserted 5,394 hold buffers with the tree builder's own tree and
+5,028 with the designed ``clk`` trunk, against 4,008 and 3,832 endpoints
+below the margin. This record finds why and changes the chain
 order. All runs used 4 threads and the same placed database.
 
 Cause
@@ -146,7 +147,7 @@ hold cells are those that the repair named ``hold``, counted in the database.
      - 28.5
 
 The run without the new order reproduced the trunk's count of 5,028 from the
-final layout's own tree stage. In the shift mode's constraints the database
+tree stage run above. In the shift mode's constraints the database
 with the tree builder's tree kept a worst hold slack of +13.3 ps at FF and
 +36.3 ps at SS after the new order, against +14.1 ps and +35.0 ps before.
 ``scripts/scan_flush.py`` on both reordered databases found every chain at its
@@ -160,11 +161,13 @@ with the old order and 732 with the new one.
 What remains and what was not checked
 -------------------------------------
 
-The hold cells left are now mostly functional. Of the 695 array inputs below
-the margin, 630 are written from ``u_translate.u_install`` on its gated clock,
-which at FF runs a median 26 ps ahead of the arrays' clocks, against the
-arrays' 50 ps hold. Of the 161 flop data inputs, 80 come from ports held
-against the mean clock arrival. The chain order changes neither.
+The hold cells left are now mostly functional. The counts below come from
+one of the reordered runs, and which one was not noted. Of the 695 array
+inputs below the margin, 630 are written from ``u_translate.u_install`` on
+its gated clock, which at FF runs a median 26 ps ahead of the arrays'
+clocks, against the arrays' 50 ps hold. Of the 161 flop data inputs, 80 come
+from ports held against the mean clock arrival. The chain order changes
+neither.
 
 Scan wiring between placed flops grows from 11.9 to about 29 mm, and the
 longest hop from 34 to 122 um. Two such nets took a buffer in the repair of
