@@ -152,10 +152,11 @@ The miter that sign-off left is unsatisfiable after 260,905 conflicts (ABC
 ``build/eco/unpatched`` and synthesized by the flow's script in a work folder
 of its own, gave release 1.0's netlist but for the source paths in its
 attributes, so the copy's place does not move synthesis and the patch
-itself reshapes it. A later run of the equivalence check alone, with the
-same sign-off 1.6d, left the same register undecided after 161 s. The row stands in ``signoff/pending`` with a
-reason starting 'tool:', and ``scripts/check_register_cone.py`` stands in for
-it in ``make signoff``. It takes each register that sign-off's list of
+itself reshapes it. Two later runs of the equivalence check alone, with the
+same sign-off 1.6d on the development run's database, left the same register
+undecided, after 161 s and 193 s. The row stands in ``signoff/pending`` with
+a reason starting 'tool:', and ``scripts/check_register_cone.py`` stands in
+for it in ``make signoff``. It takes each register that sign-off's list of
 undecided points names, builds its next-state cone in both netlists back to
 flops, macros and ports, and proves the two equal with ABC's ``iprove`` and no
 conflict limit::
