@@ -90,6 +90,12 @@ set_false_path -hold -from [get_ports presetn] -to [get_ports apb_pready]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_pins u_apb_reset.*/D]
 set_false_path -hold -from [get_ports presetn] -to [get_pins u_apb_reset.*/D]
 
+# The core also watches presetn, through a reset synchronizer of its own on clk, and takes nothing
+# from the APB side while it sees the pin low. The pin is asynchronous to clk here too. One clk
+# period keeps the core's view of presetn within a cycle of its view of rst_n at power-on.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports presetn] -to [get_pins u_core_apb_reset.*/D]
+set_false_path -hold -from [get_ports presetn] -to [get_pins u_core_apb_reset.*/D]
+
 # Requests and acknowledges cross from clk to pclk through two-flop synchronizers, and the data
 # they qualify is held while the request is up. Bounding every such path to one clk period keeps
 # the data ahead of its synchronized request.

@@ -75,6 +75,10 @@ set_false_path -hold -from [get_ports presetn] -to [get_ports apb_pready]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_pins u_apb_reset.*/D]
 set_false_path -hold -from [get_ports presetn] -to [get_pins u_apb_reset.*/D]
 
+# presetn also enters the core's reset synchronizer on clk.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_pins u_core_apb_reset.*/D]
+set_false_path -hold -from [get_ports presetn] -to [get_pins u_core_apb_reset.*/D]
+
 # The functional handshakes between clk and pclk stay asynchronous in this mode, and no chain
 # crosses between them. Their paths keep the bound of one period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

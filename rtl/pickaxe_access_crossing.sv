@@ -5,6 +5,7 @@ module pickaxe_access_crossing
   input  logic                  apb_reset,
   input  logic                  clk,
   input  logic                  core_reset,
+  input  logic                  apb_held,
   input  logic                  test_enable,
 
   input  logic                  start,
@@ -28,6 +29,7 @@ module pickaxe_access_crossing
 
   logic request;
   logic request_sync;
+  logic request_seen;
   logic response_valid;
   logic acknowledge;
   logic acknowledge_sync;
@@ -92,13 +94,14 @@ module pickaxe_access_crossing
     .q     (request_sync)
   );
 
-  assign pending = request_sync & !acknowledge;
+  assign request_seen = request_sync & !apb_held;
+  assign pending = request_seen & !acknowledge;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_sync & (acknowledge | serve);
+      acknowledge <= request_seen & (acknowledge | serve);
     end
   end
 

@@ -7,6 +7,7 @@ module pickaxe_control
   input  logic                     core_reset,
   input  logic                     pclk,
   input  logic                     apb_reset,
+  input  logic                     core_apb_reset,
   input  logic                     test_enable,
 
   input  logic                     apb_psel,
@@ -46,6 +47,9 @@ module pickaxe_control
   input  logic [31:0]              walk_error_page
 );
 
+  logic                  apb_reset_seen;
+  logic                  apb_reset_awaited;
+  logic                  apb_held;
   logic                  access_start;
   logic                  access_refill;
   logic                  access_write;
@@ -119,12 +123,31 @@ module pickaxe_control
     .reading_valid   (reading_valid)
   );
 
+  // APB side held off
+  // The core takes nothing from the APB side from the time it sees presetn low until it has seen
+  // the APB side's own synchronized reset come and go. The pin closes the gate at power-on, before
+  // any APB flop holds a known value, and the APB side's reset opens it once the APB flops have
+  // been reset, however late presetn reaches either synchronizer. Neither view nor the flop that
+  // joins them takes the core's reset, so an rst_n in that window cannot open the gate early.
+  pickaxe_reset_synchronizer u_apb_reset_sync (
+    .clk     (clk),
+    .reset_n (!apb_reset),
+    .reset   (apb_reset_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    apb_reset_awaited <= core_apb_reset | (apb_reset_awaited & !apb_reset_seen);
+  end
+
+  assign apb_held = core_apb_reset | apb_reset_awaited | apb_reset_seen;
+
   // crossings
   pickaxe_access_crossing u_access_crossing (
     .pclk           (pclk),
     .apb_reset      (apb_reset),
     .clk            (clk),
     .core_reset     (core_reset),
+    .apb_held       (apb_held),
     .test_enable    (test_enable),
     .start          (access_start),
     .start_refill   (access_refill),
@@ -149,6 +172,7 @@ module pickaxe_control
     .core_reset   (core_reset),
     .pclk         (pclk),
     .apb_reset    (apb_reset),
+    .apb_held     (apb_held),
     .test_enable  (test_enable),
     .start        (reload_start),
     .done         (reload_done),

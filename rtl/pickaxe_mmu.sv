@@ -78,6 +78,7 @@ module pickaxe_mmu
 
   logic core_reset;
   logic apb_reset;
+  logic core_apb_reset;
 
   logic itlb_grant;
   logic dtlb_grant;
@@ -139,6 +140,14 @@ module pickaxe_mmu
     .clk     (pclk),
     .reset_n (presetn),
     .reset   (apb_reset)
+  );
+
+  // The core watches presetn on its own clock, so that it takes nothing from the APB side before
+  // the APB flops have been reset, whichever reset rises first at power-on.
+  pickaxe_reset_synchronizer u_core_apb_reset (
+    .clk     (clk),
+    .reset_n (presetn),
+    .reset   (core_apb_reset)
   );
 
   // ready outputs fall with the raw reset pin, ahead of the synchronized reset
@@ -267,6 +276,7 @@ module pickaxe_mmu
     .core_reset               (core_reset),
     .pclk                     (pclk),
     .apb_reset                (apb_reset),
+    .core_apb_reset           (core_apb_reset),
     .test_enable              (scan_en),
     .apb_psel                 (apb_psel),
     .apb_penable              (apb_penable),

@@ -3,6 +3,7 @@ module pickaxe_reload_crossing (
   input  logic         core_reset,
   input  logic         pclk,
   input  logic         apb_reset,
+  input  logic         apb_held,
   input  logic         test_enable,
 
   input  logic         start,
@@ -20,17 +21,19 @@ module pickaxe_reload_crossing (
   logic request_sync;
   logic acknowledge;
   logic acknowledge_sync;
+  logic acknowledge_seen;
   logic capture;
   logic snapshot_clock;
 
   // request, clk side
-  assign done = request & acknowledge_sync;
+  assign acknowledge_seen = acknowledge_sync & !apb_held;
+  assign done = request & acknowledge_seen;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       request <= 1'b0;
     end else begin
-      request <= !acknowledge_sync & (request | start);
+      request <= !acknowledge_seen & (request | start);
     end
   end
 

@@ -49,6 +49,18 @@ reason = "the APB reset pin is asynchronous and enters its two-flop reset synchr
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_core_apb_reset.first"]
+reason = "the core watches the APB reset pin through a two-flop reset synchronizer on clk and takes nothing from the APB side while it sees the pin low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset.second"]
+to = ["u_control.u_apb_reset_sync.first"]
+reason = "the APB side's synchronized reset enters the core through two flops, and the core takes nothing from the APB side until it has ended"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_control.u_access_crossing.request", "u_control.u_access_crossing.acknowledge", "u_control.u_reload_crossing.request", "u_control.u_reload_crossing.acknowledge"]
 reason = "four-phase request and acknowledge of the register and reload crossings, each through two flops"
 
