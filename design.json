@@ -79,18 +79,19 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=miss",
-      "+test=hint",
-      "+test=errors +fakeram_256x64_upset=0b575b8f13a4da29 +fakeram7_128x64_upset=00244e1e9401012c",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_overlap",
-      "+test=purge",
-      "+test=apb",
-      "+test=collisions",
-      "+test=random",
-      "+test=review"
+      "+test=workload +power_on=ordered +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=miss +power_on=core_first +rise_ns=3.6,1500 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=hint +power_on=core_first +rise_ns=9.3,2400 +verilator+rand+reset+2 +verilator+seed+24",
+      "+test=errors +power_on=core_first +rise_ns=14.2,1500 +verilator+rand+reset+2 +verilator+seed+29 +fakeram_256x64_upset=0b575b8f13a4da29 +fakeram7_128x64_upset=00244e1e9401012c",
+      "+test=reset_core +power_on=apb_first +rise_ns=400,31.2 +verilator+rand+reset+2 +verilator+seed+21",
+      "+test=reset_apb +power_on=apb_first +rise_ns=2000,47.5 +verilator+rand+reset+2 +verilator+seed+22",
+      "+test=reset_overlap +power_on=ordered +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=purge +power_on=core_first +rise_ns=3.6,2400 +verilator+rand+reset+2 +verilator+seed+46",
+      "+test=apb +power_on=apb_first +rise_ns=64.9,31.2 +verilator+rand+reset+2 +verilator+seed+23",
+      "+test=collisions +power_on=core_first +rise_ns=20.4,1500 +verilator+rand+reset+2 +verilator+seed+15",
+      "+test=random +power_on=apb_first +rise_ns=900,33.9 +verilator+rand+reset+2 +verilator+seed+25",
+      "+test=review +power_on=apb_first +rise_ns=31.9,31.2 +verilator+rand+reset+2 +verilator+seed+26",
+      "+test=miss +power_on=core_first +rise_ns=3.6,1500 +verilator+rand+reset+2 +verilator+seed+213"
     ]
   },
   "spec": "doc/specification.rst",

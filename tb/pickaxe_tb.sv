@@ -231,12 +231,15 @@ module pickaxe_tb;
   end
 
   // pclk starts at an odd offset so the two clocks never line up
+  localparam real PCLK_FIRST_RISE_NS = 3.7;
+  localparam real PCLK_PERIOD_NS = 10.0;
+
   initial begin
-    #3.7;
+    #(PCLK_FIRST_RISE_NS);
     forever begin
       pclk = 1;
-      #5.0 pclk = 0;
-      #5.0;
+      #(PCLK_PERIOD_NS / 2.0) pclk = 0;
+      #(PCLK_PERIOD_NS / 2.0);
     end
   end
 
@@ -408,6 +411,9 @@ module pickaxe_tb;
   logic [MEMORY_BITS-1:0] memory_lines[MEMORY_LINES];
   command_t command;
   int pc = 0;
+
+  // the stream's first reset is its power-on
+  bit powered = 0;
   logic [31:0] captured = '0;
   int l2_mark = 0;
 
@@ -688,6 +694,8 @@ module pickaxe_tb;
   localparam logic [11:0] REGISTER_PARITY_COUNT = 12'h048;
   localparam logic [11:0] REGISTER_L2_ERROR_COUNT = 12'h04C;
   localparam logic [11:0] REGISTER_MISMATCH_COUNT = 12'h050;
+  localparam logic [11:0] REGISTER_SENSOR_CONTROL = 12'h060;
+  localparam int COUNTERS = 5;
   localparam logic [15:0] MISS_FLAGS = 16'((1 << REQUEST_MISS) | (1 << REQUEST_NOT_RESIDENT));
 
   logic [39:0] next_table;
@@ -725,10 +733,10 @@ module pickaxe_tb;
 
   // directory, four tables and a leaf, sharing the tables already written; returns the leaf's address
   function automatic logic [63:0] map_page(input logic [11:0] asid, input logic [63:0] va, input logic [39:0] frame,
-                                           input logic [7:0] attr);
+                                           input logic [7:0] attr, input logic [51:0] base = DIRECTED_BASE);
     logic [63:0] address;
     logic [39:0] origin;
-    address = {12'd0, DIRECTED_BASE[51:15], asid, 3'b000};
+    address = {12'd0, base[51:15], asid, 3'b000};
     if (!memory.exists(address)) begin
       memory[address] = {12'd0, next_table, 11'd0, 1'b1};
       next_table++;
@@ -1127,6 +1135,125 @@ module pickaxe_tb;
     end
   endtask
 
+  // power-on
+  localparam logic [11:0] POWER_ON_ASID = 12'h3C5;
+  localparam logic [39:0] POWER_ON_TABLES = 40'h0B_5E00_0000;
+
+  // The stream gives the release times of the 1.1 order. A run that names another order gives its own as
+  // +rise_ns=RST_N,PRESETN, and each timeline is held to the order it names.
+  task automatic power_on(input logic [63:0] timing);
+    string order;
+    string rises;
+    real core_rise_ns;
+    real apb_rise_ns;
+    real third_pclk_rise_ns;
+
+    if (!$value$plusargs("power_on=%s", order)) begin
+      order = "ordered";
+    end
+    core_rise_ns = (real'(timing[15:0]) + real'(timing[31:16])) * 0.1;
+    apb_rise_ns = (real'(timing[47:32]) + real'(timing[63:48])) * 0.1;
+    if ($value$plusargs("rise_ns=%s", rises)) begin
+      if ($sscanf(rises, "%f,%f", core_rise_ns, apb_rise_ns) != 2) begin
+        fail($sformatf("+rise_ns=%s does not give the rise of rst_n and then of presetn", rises));
+      end
+    end else if (order != "ordered") begin
+      fail($sformatf("power-on %s needs +rise_ns=RST_N,PRESETN", order));
+    end
+
+    // timeline against the order
+    third_pclk_rise_ns = PCLK_FIRST_RISE_NS + 2.0 * PCLK_PERIOD_NS;
+    if ($realtime != 0.0) begin
+      fail("the stream's power-on does not start at time 0");
+    end
+    if (core_rise_ns < 3.0 * period_ns || apb_rise_ns < 3.0 * PCLK_PERIOD_NS) begin
+      fail($sformatf("power-on %s holds a reset low for less than three cycles of its clock", order));
+    end
+    if (order == "ordered") begin
+      if (core_rise_ns <= third_pclk_rise_ns) begin
+        fail("power-on ordered releases rst_n before presetn's third pclk edge");
+      end
+    end else if (order == "core_first") begin
+      if (core_rise_ns >= third_pclk_rise_ns) begin
+        fail("power-on core_first releases rst_n after presetn's third pclk edge");
+      end
+    end else if (order == "apb_first") begin
+      if (apb_rise_ns >= core_rise_ns) begin
+        fail("power-on apb_first releases rst_n before presetn");
+      end
+    end else begin
+      fail($sformatf("unknown power-on order %s", order));
+    end
+
+    $display("power-on %s: both resets fall at 0 ns, rst_n rises at %0.1f ns and presetn at %0.1f ns", order,
+             core_rise_ns, apb_rise_ns);
+    fork
+      #(core_rise_ns) rst_n = 1;
+      #(apb_rise_ns) presetn = 1;
+    join
+    check_power_on(order);
+  endtask
+
+  task automatic expect_clean(input string what);
+    expect_register(REGISTER_INJECT, 32'd0, what);
+    expect_register(REGISTER_ERROR_LOG, 32'd0, what);
+    expect_register(REGISTER_ERROR_ADDRESS, 32'd0, what);
+    for (int i = 0; i < COUNTERS; i++) begin
+      expect_register(REGISTER_CORRECTED_COUNT + 12'(4 * i), 32'd0, what);
+    end
+  endtask
+
+  // Every order must end as the 1.1 power-on does, and the first walks and hits at base 0 must be right and
+  // raise no error. An injection left armed shows on them: a walk-cache one on the second walk, which hits the
+  // entry that the first one filled, and a TLB one on the hits. A purge then leaves empty arrays to the stream.
+  task automatic check_power_on(input string order);
+    logic [63:0] stream_memory[logic [63:0]];
+    logic [63:0] va_first;
+    logic [63:0] va_second;
+    logic [39:0] frame_first;
+    logic [39:0] frame_second;
+    string what;
+
+    what = {"after power-on ", order};
+    wait_open();
+    expect_register(REGISTER_STATUS, 32'h5, what);
+    expect_register(REGISTER_DIR_BASE_LOW, 32'd0, what);
+    expect_register(REGISTER_DIR_BASE_HIGH, 32'd0, what);
+    expect_register(REGISTER_CHECK_ENABLE, 32'h7FF, what);
+    expect_register(REGISTER_SENSOR_CONTROL, 32'h1, what);
+    expect_clean(what);
+
+    // two pages of one region at base 0
+    stream_memory = memory;
+    next_table = POWER_ON_TABLES;
+    va_first = directed_va(211, 5, 8'h17, 12'h3B0);
+    va_second = directed_va(211, 9, 8'hA4, 12'h068);
+    frame_first = 40'h4C_1D20_7E31;
+    frame_second = 40'h93_0A5B_16C4;
+    void'(map_page(POWER_ON_ASID, va_first, frame_first, 8'h6B, 52'd0));
+    void'(map_page(POWER_ON_ASID, va_second, frame_second, 8'h94, 52'd0));
+
+    // walks, then hits
+    send(0, va_first, POWER_ON_ASID, STATUS_DONE, frame_first, 8'h6B, MISS_FLAGS, -1, 6);
+    wait_sync(2000);
+    send(1, va_second, POWER_ON_ASID, STATUS_DONE, frame_second, 8'h94, MISS_FLAGS, -1, 2);
+    wait_sync(2000);
+    send(1, va_first, POWER_ON_ASID, STATUS_DONE, frame_first, 8'h6B, 16'(1 << REQUEST_HIT), -1, 0);
+    send(0, va_second, POWER_ON_ASID, STATUS_DONE, frame_second, 8'h94, 16'(1 << REQUEST_HIT), -1, 0);
+    wait_sync(2000);
+    expect_register(REGISTER_STATUS, 32'h5, {what, " and its first translations"});
+    expect_clean({what, " and its first translations"});
+
+    // empty arrays for the stream
+    write_register(REGISTER_COMMAND, 32'd1);
+    wait_open();
+    memory = stream_memory;
+  endtask
+
+  // Under +verilator+rand+reset+2 every variable without an initial value starts from +verilator+seed. A start
+  // of all zeros would let a power-on run pass without the state that it names.
+  logic [63:0] start_state;
+
   initial begin
     logic [31:0] read_data;
     bit error;
@@ -1144,6 +1271,9 @@ module pickaxe_tb;
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
+    end
+    if ($test$plusargs("verilator+rand+reset+2") && start_state == '0) begin
+      fail("+verilator+rand+reset+2 left the initial state at zero");
     end
     for (int i = 0; i < COMMAND_LINES; i++) begin
       commands[i] = '0;
@@ -1274,7 +1404,10 @@ module pickaxe_tb;
         end
 
         OP_RESET: begin
-          if (command.flags[2]) begin
+          if (!powered) begin
+            powered = 1;
+            power_on(command.b);
+          end else if (command.flags[2]) begin
             automatic bit core = command.flags[0];
             automatic bit apb = command.flags[1];
             automatic logic [63:0] timing = command.b;

@@ -4,6 +4,8 @@ module reset_states_tb;
 
   localparam int CORE_RESET_CYCLES = 40;
   localparam int APB_RESET_CYCLES = 4;
+  localparam int CORE_FIRST_RESET_CYCLES = 8;
+  localparam int CORE_FIRST_APB_RESET_CYCLES = 150;
   localparam int SETTLE_EDGES = 3;
   localparam int OPEN_LIMIT = 4000;
   localparam int ANSWER_LIMIT = 2000;
@@ -11,6 +13,7 @@ module reset_states_tb;
   localparam int TAIL_CYCLES = 200;
   localparam int OUTPUTS = 10;
   localparam int CORE_OUTPUTS = 7;
+  localparam int REGISTERS = 6;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -214,9 +217,20 @@ module reset_states_tb;
     end
   end
 
+  // power-on order
+  string power_on = "ordered";
+  bit core_first = 1'b0;
+  bit order_known = 1'b1;
+  bit resets_ended = 1'b0;
+  real core_release_ns = 0.0;
+  real apb_release_ns = 0.0;
+  int apb_edges_at_core_release = -1;
+
   // settle points
   // The synchronized reset rises on the second edge that sees the raw reset low and the flops take it on
-  // the third, so every control output must be known from just after that third edge.
+  // the third, so every control output must be known from just after that third edge. With rst_n released
+  // first, the core may read the APB side before presetn has reached it, and its outputs are judged from
+  // the first clk edge after both resets have ended.
   int core_reset_edges = 0;
   int apb_reset_edges = 0;
   int core_settle_cycle = -1;
@@ -266,7 +280,7 @@ module reset_states_tb;
   always @(posedge clk or negedge clk) begin
     #0.05;
     for (int i = 0; i < CORE_OUTPUTS; i++) begin
-      sample(i, clk_cycle, core_reset_edges == SETTLE_EDGES, rst_n);
+      sample(i, clk_cycle, core_reset_edges == SETTLE_EDGES && (!core_first || resets_ended), rst_n);
     end
   end
 
@@ -278,30 +292,87 @@ module reset_states_tb;
     end
   end
 
-  // Power-on releases rst_n only after presetn has reached the APB domain's flops, since the core's
-  // reload reads the APB side's acknowledge, which holds no known value before that.
+  // In the 1.1 order rst_n rises only after presetn has reached the APB domain's flops, since the core's
+  // reload reads the APB side's acknowledge, which holds no known value before that. With +power_on=core_first
+  // rst_n rises before presetn's third pclk edge and long before presetn, as release 1.2 allows.
   initial begin
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
-    #0.2 rst_n = 1'b1;
+    void'($value$plusargs("power_on=%s", power_on));
+    core_first = power_on == "core_first";
+    order_known = core_first || power_on == "ordered";
+    fork
+      begin
+        repeat (core_first ? CORE_FIRST_RESET_CYCLES : CORE_RESET_CYCLES) @(posedge clk);
+        #0.2 rst_n = 1'b1;
+        core_release_ns = $realtime;
+        apb_edges_at_core_release = apb_reset_edges;
+      end
+      begin
+        repeat (core_first ? CORE_FIRST_APB_RESET_CYCLES : APB_RESET_CYCLES) @(posedge pclk);
+        #1.0 presetn = 1'b1;
+        apb_release_ns = $realtime;
+      end
+    join
   end
 
-  initial begin
-    repeat (APB_RESET_CYCLES) @(posedge pclk);
-    #1.0 presetn = 1'b1;
+  // first fetch after both resets
+  int fetch_cycle = -1;
+  logic [63:0] fetch_address = 'x;
+
+  always @(posedge clk) begin
+    if (resets_ended && fetch_cycle < 0 && l2_req_valid === 1'b1) begin
+      fetch_cycle = clk_cycle;
+      fetch_address = l2_req_addr;
+    end
   end
+
+  // configuration read back through APB, each with its reset value
+  logic [11:0] register_offset[REGISTERS] = '{12'h008, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020};
+  logic [31:0] register_reset[REGISTERS] = '{32'h0000_0005, 32'h0, 32'h0, 32'h0000_07FF, 32'h0, 32'h0};
+  string register_name[REGISTERS] = '{"STATUS", "DIR_BASE_LOW", "DIR_BASE_HIGH", "CHECK_ENABLE", "INJECT",
+                                      "ERROR_LOG"};
+  logic [31:0] register_value[REGISTERS];
+  logic register_error[REGISTERS];
+  int register_cycle[REGISTERS];
+
+  task automatic apb_read(input logic [11:0] offset, output logic [31:0] data, output logic error,
+                          output int done_cycle);
+    data = 'x;
+    error = 'x;
+    done_cycle = -1;
+    @(posedge pclk);
+    #1.0;
+    apb_psel = 1'b1;
+    apb_paddr = offset;
+    @(posedge pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    for (int i = 0; i < APB_LIMIT && done_cycle < 0; i++) begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) begin
+        done_cycle = pclk_cycle;
+        data = apb_prdata;
+        error = apb_pslverr;
+      end
+    end
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = '0;
+  endtask
 
   // run
   int open_cycle = -1;
   int accept_cycle = -1;
   int answer_cycle = -1;
   logic [1:0] answer_status = 'x;
-  int apb_done_cycle = -1;
-  logic [31:0] status_word = 'x;
-  logic status_error = 'x;
   bit pass;
 
   initial begin
     wait (rst_n === 1'b1 && presetn === 1'b1);
+    resets_ended = 1'b1;
+    if (core_first) begin
+      core_settle_cycle = clk_cycle + 1;
+    end
 
     // wait for the ports to open
     for (int i = 0; i < OPEN_LIMIT && open_cycle < 0; i++) begin
@@ -337,26 +408,10 @@ module reset_states_tb;
       end
     end
 
-    // one apb read of STATUS
-    @(posedge pclk);
-    #1.0;
-    apb_psel = 1'b1;
-    apb_paddr = 12'h008;
-    @(posedge pclk);
-    #1.0;
-    apb_penable = 1'b1;
-    for (int i = 0; i < APB_LIMIT && apb_done_cycle < 0; i++) begin
-      @(posedge pclk);
-      if (apb_pready === 1'b1) begin
-        apb_done_cycle = pclk_cycle;
-        status_word = apb_prdata;
-        status_error = apb_pslverr;
-      end
+    // configuration reads
+    for (int i = 0; i < REGISTERS; i++) begin
+      apb_read(register_offset[i], register_value[i], register_error[i], register_cycle[i]);
     end
-    #1.0;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_paddr = '0;
 
     repeat (TAIL_CYCLES) @(posedge clk);
     report();
@@ -367,6 +422,17 @@ module reset_states_tb;
     string line;
     pass = 1'b1;
 
+    if (!order_known) begin
+      $display("unknown power-on order %0s  FAIL", power_on);
+      pass = 1'b0;
+    end else if ((apb_edges_at_core_release < SETTLE_EDGES) != core_first) begin
+      $display("power-on %0s released rst_n after %0d pclk edges of presetn  FAIL", power_on,
+               apb_edges_at_core_release);
+      pass = 1'b0;
+    end else begin
+      $display("power-on %0s: rst_n rises at %0.3f ns after %0d pclk edges of presetn, presetn at %0.3f ns  ok",
+               power_on, core_release_ns, apb_edges_at_core_release, apb_release_ns);
+    end
     $display("core outputs checked from clk cycle %0d, apb outputs from pclk cycle %0d", core_settle_cycle,
              apb_settle_cycle);
     for (int i = 0; i < OUTPUTS; i++) begin
@@ -394,18 +460,39 @@ module reset_states_tb;
     end else begin
       $display("ports open at clk cycle %0d  ok", open_cycle);
     end
+
+    // The L2 side answers an all-zero entry, so the walk reads the directory entry of ASID 0 at base 0 and
+    // ends in a fault.
     if (answer_cycle < 0) begin
       $display("itlb request not answered  FAIL");
+      pass = 1'b0;
+    end else if (answer_status !== 2'd1) begin
+      $display("itlb request accepted at clk cycle %0d, answered at %0d with status %b, not fault  FAIL",
+               accept_cycle, answer_cycle, answer_status);
       pass = 1'b0;
     end else begin
       $display("itlb request accepted at clk cycle %0d, answered at %0d with status %0d  ok", accept_cycle,
                answer_cycle, answer_status);
     end
-    if (apb_done_cycle < 0) begin
-      $display("STATUS read not completed within %0d pclk cycles  FAIL", APB_LIMIT);
+    if (fetch_cycle < 0 || fetch_address !== 64'd0) begin
+      $display("first fetch %h at clk cycle %0d, the directory entry at base 0 is 0  FAIL", fetch_address,
+               fetch_cycle);
       pass = 1'b0;
     end else begin
-      $display("STATUS read %h, pslverr %b, at pclk cycle %0d  ok", status_word, status_error, apb_done_cycle);
+      $display("first fetch %h at clk cycle %0d  ok", fetch_address, fetch_cycle);
+    end
+    for (int i = 0; i < REGISTERS; i++) begin
+      if (register_cycle[i] < 0) begin
+        $display("%-13s read not completed within %0d pclk cycles  FAIL", register_name[i], APB_LIMIT);
+        pass = 1'b0;
+      end else if (register_value[i] !== register_reset[i] || register_error[i] !== 1'b0) begin
+        $display("%-13s read %h, pslverr %b, at pclk cycle %0d, reset value %h  FAIL", register_name[i],
+                 register_value[i], register_error[i], register_cycle[i], register_reset[i]);
+        pass = 1'b0;
+      end else begin
+        $display("%-13s read %h, pslverr %b, at pclk cycle %0d  ok", register_name[i], register_value[i],
+                 register_error[i], register_cycle[i]);
+      end
     end
 
     $display("RESET STATES %0s", pass ? "PASS" : "FAIL");
