@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pickaxe_mmu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench function model model-test cases early check-floorplan ci reset-states picture scan-flush check-routed check-walkers power-sources signoff clock-report final-picture
+.PHONY: bench function model model-test cases early check-floorplan ci reset-states tests-1.1 picture scan-flush check-routed check-walkers power-sources signoff clock-report final-picture
 
 # function group on the RTL
 bench:
@@ -23,7 +23,6 @@ model:
 	$(MAKE) -C model/murphi
 
 include flow/flow.mk
-include eco/eco.mk
 include flow/views.mk
 
 early: place
@@ -32,13 +31,26 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(PLACED_ODB)
 
-ci: model-test reset-states function eco-bench eco-reset-states ci-flow
+ci: model-test reset-states function ci-flow
+	bash scripts/reset_states.sh synthesized
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
 	python3 scripts/check_floorplan.py $(GLOBAL_PLACED_ODB)
 
-# four-state reset check in Icarus
+# four-state reset check in Icarus, on the RTL as written and as elaborated
 reset-states:
-	bash scripts/check_reset_states.sh
+	bash scripts/reset_states.sh rtl elaborated
+
+# The power-on tests on release 1.1's RTL, where they are meant to fail. Each runs whatever the
+# others give, and the target fails if any of them fails.
+RELEASED_COMMIT = 3bb086c
+RELEASED_SOURCE = build/released_1_1
+tests-1.1:
+	bash scripts/released_source.sh $(RELEASED_SOURCE) $(RELEASED_COMMIT)
+	status=0; \
+	signoff run $(CONFIG) -D design=$(RELEASED_SOURCE).json -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_1.1 || status=1; \
+	RESET_STATES_BUILD=$(CURDIR)/build/reset_states_1.1_rtl bash $(RELEASED_SOURCE)/scripts/check_reset_states.sh || status=1; \
+	RESET_STATES_BUILD=$(CURDIR)/build/reset_states_1.1_elaborated bash $(RELEASED_SOURCE)/scripts/check_reset_states.sh --elaborated || status=1; \
+	exit $$status
 
 # layout pictures for runs/, of the placed design and of the final layout
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -83,24 +95,15 @@ build/power_sources.toml: $(FINAL_GDS)
 power-sources: build/power_sources.toml
 	cp build/power_sources.toml signoff/power_sources.toml
 
-# Every result from the checkout to GDS, for the released block and for the change on its
-# database, the whole sign-off run of each and the project's own checks on each. All of them run
-# whatever the others give, and the target fails if any of them failed. The change's registers
-# that sign-off's equivalence check leaves undecided are proved by the project's own check.
-signoff: gds build/power_sources.toml $(ECO_GDS) $(ECO_SYNTH) build/eco/power_sources.toml
+# Every result from the checkout to GDS, the whole sign-off run and the project's own checks on
+# the final database. All of them run whatever the others give, and the target fails if any of
+# them failed.
+signoff: gds build/power_sources.toml
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/pickaxe_mmu || status=1; \
 	python3 scripts/check_routed.py $(FINAL_ODB) || status=1; \
 	python3 scripts/check_sensor_drop.py build/signoff/pickaxe_mmu || status=1; \
 	openroad -python -exit scripts/check_walkers.py $(FINAL_ODB) || status=1; \
 	python3 scripts/scan_flush.py $(FINAL_ODB) --work build/scan_flush_final || status=1; \
-	bash scripts/check_reset_states.sh || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/pickaxe_mmu_$(ECO_NAME) || status=1; \
-	python3 scripts/check_register_cone.py $(ECO_SYNTH) $(ECO_RESULTS)/6_final.v \
-	  --points build/signoff/pickaxe_mmu_$(ECO_NAME)/equiv/points.txt --work build/eco/register_cone || status=1; \
-	python3 scripts/check_routed.py $(ECO_ODB) || status=1; \
-	python3 scripts/check_sensor_drop.py build/signoff/pickaxe_mmu_$(ECO_NAME) || status=1; \
-	openroad -python -exit scripts/check_walkers.py $(ECO_ODB) || status=1; \
-	python3 scripts/scan_flush.py $(ECO_ODB) --work build/scan_flush_eco || status=1; \
-	$(ECO_RESET_STATES) || status=1; \
+	bash scripts/reset_states.sh || status=1; \
 	exit $$status

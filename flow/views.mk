@@ -1,7 +1,7 @@
-# The released block is the change's final database, with the change's constraints. Another
-# results folder and its constraints can be given for a trial.
-VIEWS_SOURCE ?= $(ECO_RESULTS)
-VIEWS_CONSTRAINTS ?= $(ECO_SOURCE)/constraints
+# The released block is the final database, with its constraints. Another results folder and
+# its constraints can be given for a trial.
+VIEWS_SOURCE ?= $(FLOW_RESULTS)
+VIEWS_CONSTRAINTS ?= constraints
 VIEWS_DIR = build/views
 VIEWS_CORNERS = SS TT FF
 VIEWS_THREADS ?= 4
@@ -78,3 +78,4 @@ $(VIEWS_DIR)/fakeram%_model.sv: views/fakeram%_model.sv
 $(VIEWS_DIR)/td_sensor_stub.v: views/td_sensor_tt.lib
 	mkdir -p $(@D)
 	yosys -q -p 'read_liberty -lib $<; write_verilog -noattr -blackboxes $@'
+

@@ -186,8 +186,8 @@ foreach entry $ports {
 
 # The models cut the paths between the clocks, since the block's own constraints bound its
 # crossings and a top times each input against the clock of its budget, so the flat block is
-# timed without them too. Release 1.2's presetn reaches a flop on clk as well, which only the
-# block's own bound covers.
+# timed without them too. presetn reaches the core's reset synchronizer on clk as well, which only
+# the block's own bound covers.
 foreach launch [all_clocks] {
   foreach capture [all_clocks] {
     if {$launch ne $capture} {

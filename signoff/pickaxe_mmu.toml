@@ -1,4 +1,8 @@
 include = ["signoff/pickaxe_mmu.limits.toml", "signoff/power_sources.toml", "signoff/pickaxe_mmu.shared.toml"]
+design = "$design"
+
+# The power-on tests run on release 1.1's RTL with -D design=build/released_1_1.json.
+[vars]
 design = "design.json"
 
 [files]
