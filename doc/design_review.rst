@@ -278,16 +278,17 @@ Power-on reset order
 --------------------
 
 The change of release 1.2, which lets either reset be released first at
-power-on, was reviewed before its patch was written. The review was held
+power-on, was reviewed before its patch was written. This section keeps that
+review as it was held, and its rows now name the runs of release 2.0, which
+folds the change into the RTL (next section). The review was held
 apart from the design of the change and worked only from the interface
 specification's sections Configuration copies and Resets and the change's
 plan, which gave its logic, the crossing it adds and where its cells go.
 The review worked power-on in both orders, each reset alone during a reload
 and during a refill, both resets overlapping, and each reset alone in
 mid-traffic. It found the fault E1 in the release rule and the margin E2,
-and noted E3. The runs named are those of the change's bench
-(``make eco-bench``), its four-state reset check and the change's layout
-run.
+and noted E3. The runs named are those of the bench and the four-state reset
+check, which carry the change's power-on cases from release 2.0 on.
 
 .. list-table::
    :header-rows: 1
@@ -319,11 +320,14 @@ run.
        stages within about one ``clk`` period of ``presetn`` reaching the new
        first flop, ``pclk`` insertion included.
      - medium
-     - No change to the logic. The change's constraints bound both paths,
-       and the change's layout run reports their arrivals against
-       ``presetn``'s.
-     - record "Power-on reset order as an ECO", timing of the crossings
-     - passed
+     - In release 1.2, no change to the logic. Its constraints bound both
+       paths, and its layout run reported their arrivals against
+       ``presetn``'s. The review of release 2.0 showed that this margin also
+       needs ``presetn`` to reach the APB side's reset synchronizer early
+       enough, which 1.2's run did not time (item P1). Release 2.0 opens the
+       gate on the APB side's own reset instead.
+     - record "Power-on reset order as an ECO" for 1.2; for 2.0, item P1
+     - passed in 1.2 as measured; replaced by P1's fix in 2.0
    * - E3
      - ``presetn`` falls during a reload after the APB side has answered.
        Release 1.1 could load that answer, and the change discards it and
@@ -351,7 +355,8 @@ The review found these cases sound, and each is covered as named.
      - ``test=reset_core``, ``test=reset_apb``, ``test=apb``,
        ``test=random``, ``test=review``
    * - The new first flop resolving a cycle late
-     - reasoning only, no run
+     - reasoning only in 1.2; in 2.0, the sweeps of item P1 with ``presetn``
+       reaching the core up to 1.111 ns late
    * - ``rst_n`` alone, during a reload or a refill or in mid-traffic
      - ``test=reset_core``, ``test=reset_overlap``
    * - ``presetn`` alone, during a reload or a refill or in mid-traffic
@@ -360,3 +365,149 @@ The review found these cases sound, and each is covered as named.
      - ``test=reset_overlap``
    * - The first cycle after each reset
      - ``test=reset_core``, ``test=reset_apb``
+
+
+Power-on reset order in the RTL
+-------------------------------
+
+Release 2.0 folds the change of release 1.2 into the RTL. Its plan was
+reviewed before the RTL was changed, by a helper that had no part in the
+change. It was given the design specification's sections Clocks, modes and
+resets and Test, the interface specification's sections Clocks, resets and
+scan, Configuration copies and Resets, and the plan, which took 1.2's logic
+as it stood with its three flops behind ``pickaxe_reset_synchronizer``. It
+worked power-on in both orders, each reset alone in mid-traffic and during a
+reload or refill, both resets overlapping, and scan shift and capture across
+the new flops, and showed each fault in an Icarus simulation of a scratch copy
+of the control unit with delays on the reset paths. It found P1. The plan was
+changed twice, and each change was given to a new helper with the earlier
+reports and benches, which ran every earlier sweep again on it. The second
+found P2, and the third found P3 and P4 and ran the sweeps in the table below
+on the final design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 18 12
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - ``presetn`` reaches ``u_apb_reset`` 1.5 ns after the core's first flop
+       on ``clk``, just after a ``pclk`` edge. The APB flops are then reset a
+       ``pclk`` cycle later than the three flops assume, and the core takes
+       an unknown acknowledge at 35.4 ns. With definite power-on values and
+       7 to 9 ns of such delay, 27 of 96 runs end with both copies set from
+       the APB side's power-on values. Nothing in 1.2's constraints bounds it.
+     - high
+     - The core also watches the APB side's own synchronized reset, through
+       ``u_control.u_apb_reset_sync``, and takes nothing from the APB side
+       until that reset has ended.
+     - the second and third reviews' sweeps with up to 10 ns of delay
+     - passed
+   * - P2
+     - With P1's fix alone, and ``presetn`` reaching ``u_apb_reset`` 9.5 to
+       10 ns late, the APB side's reset rises only after the core has seen
+       the pin rise, and the gate is open for one ``clk`` edge in between.
+       63 of 6,400 runs with definite power-on values end with a wrong copy.
+       The view of the APB side's reset was also cleared by ``rst_n``, so
+       ``rst_n`` released just after ``presetn`` left the gate open before
+       the APB flops were reset, by a margin that no bound held.
+     - high
+     - The flop ``apb_reset_awaited`` is set while the core sees the pin low
+       and cleared once it has seen the APB side's reset. The gate stays shut
+       while any of the three is high, and none of them takes ``rst_n``.
+     - the third review's 12,800 runs of this sweep
+     - passed
+   * - P3
+     - ``clk`` starts only after ``presetn`` has risen and the APB side's
+       reset has ended. The core never sees that reset, and
+       ``apb_reset_awaited`` can power up set and never clear, so the reload
+       never ends and the ports stay shut. A lone ``presetn`` pulse that
+       meets a ``clk`` edge but no ``pclk`` edge does the same.
+     - low
+     - None. Both cases break the power-on rule. Item E1 excludes a ``clk``
+       that starts only after ``presetn`` has risen, and a pulse shorter than
+       three ``pclk`` cycles is no reset. A ``clk`` stopped across the end
+       of the APB side's reset does the same. The core then waits for good
+       rather than loading unknown values as release 1.2 would, and a
+       ``presetn`` given by the rule ends the wait. The integration notes
+       say so.
+     - the third review's late-clock runs (90 of 204 hang) and pulse runs
+       (64 of 168 hang)
+     - open, outside the rule
+   * - P4
+     - The specification still named 1.2's three flops, said only two
+       things cross between the clocks and that every flop has a reset of
+       its own, and the Resets section had no 2.0 row.
+     - low
+     - The specification, the interface specification and the integration
+       notes describe 2.0.
+     - reading only
+     - passed
+
+Margins and weaknesses found on the way, none of them a fault, are these.
+When ``presetn`` falls in mid-traffic, the gate drops the core's access
+acknowledge while the APB request may still be up, and the four-phase
+handshake holds only because the APB side is reset before the gate opens
+again. The core's view of ``presetn`` is set at least two ``clk`` edges
+before the core leaves reset at power-on, and one of them is lost if
+``presetn`` reaches ``u_core_apb_reset`` more than a cycle after ``rst_n``
+reaches ``u_core_reset``, which the bound of one period on both paths
+prevents. Scan was reasoned only. All five new flops are chain flops, the two
+synchronizers' stages stay paired on their chains, and ``apb_reset_awaited``
+is seen through the crossings' gates. A test that leaves
+``apb_reset_awaited`` set needs ``presetn`` by the rule before functional
+use, which the APB flops need after scan anyway.
+
+The third review ran these sweeps on the final design, in Icarus on the
+control unit and its crossings, with a latch model in place of the clock gate
+cell. No gate-level, scan or timing run was part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - sweep
+     - runs
+     - result
+   * - P2's sweep, definite and unknown power-on values
+     - 12,800
+     - all pass
+   * - P1's failing cases and skew sweeps, APB reset path 0 and 1.1 ns
+     - 914
+     - all pass
+   * - unknown power-on state with a monitor on the new flop, both paths
+     - 1,134
+     - no unknown taken
+   * - power-on in both orders, the first review's cases
+     - 252
+     - all pass
+   * - mid-traffic and overlapping resets, both paths
+     - 686
+     - all pass
+   * - reloads and refills, ``presetn`` alone included, both paths
+     - 1,170
+     - all pass
+   * - ``presetn`` first, core's view late, and four-cycle orders
+     - 47,680
+     - all pass
+   * - long margins either way, and ``rst_n`` pulses while ``presetn`` is
+       low or has just risen
+     - 8,640
+     - all pass
+   * - ``clk`` starting late, and every power-on state of the five flops
+     - 236
+     - 111 hang (P3)
+   * - lone ``presetn`` pulses of 0.8 to 20 ns in traffic
+     - 168
+     - 64 hang (P3)
+
+In the base design's bench a mutant that holds ``u_core_apb_reset`` released
+survived the first mutant run of 2.0, since the core needs the pin's view only
+when the APB side powers up released. A sweep of 96 random starts of the
+``miss`` stream at 3.6 ns caught it in 7 and passed every one on the design,
+and the bench gained one of those starts (record "Release 2.0").

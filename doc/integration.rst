@@ -13,10 +13,10 @@ Hand-off views
 
 The views are built from the repository by ``make views``, with the
 ``WALK_SLOTS`` value that the ID register reports. The target takes the final
-database, stream and netlist of release 1.2, which is release 1.1's layout
-with the power-on change of the section Clocks and resets applied as an ECO,
-writes the views into ``build/views`` and reads each of them back in the tool
-that consumes it. The views are built, not kept in the repository.
+database, stream and netlist of release 2.0, which is built from the RTL with
+the power-on change of the section Clocks and resets folded in, writes the
+views into ``build/views`` and reads each of them back in the tool that
+consumes it. The views are built, not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -191,13 +191,14 @@ for a longest delay and early for a shortest, as OpenSTA takes the reference
 pin. On the flat block these numbers give the slacks of the written file to
 within 0.001 ps (record "Timing views against the flat block", release 1.1
 models), except at the ports that an exception with ``-ignore_clock_latency``
-names, where OpenSTA drops the reference pin's latency. The four exceptions
-that name pins inside the block are left out of both timings. The reset
-inputs have no budget of their own, so both timings give them one of 0 ps at
-the mean arrival of their clock. In ``shift``, ``scan_en`` stays free in both,
-since OpenSTA stops the clock at every gate whose test enable is held at 1 on
-the flat block, and the model's scan ports are timed once more with
-``scan_en`` held at 1 and must keep their slacks.
+names, where OpenSTA drops the reference pin's latency. The exceptions that
+name pins inside the block, the bounds on the reset synchronizers' inputs,
+are left out of both timings. The reset inputs have no budget of their own,
+so both timings give them one of 0 ps at the mean arrival of their clock. In
+``shift``, ``scan_en`` stays free in both, since OpenSTA stops the clock at
+every gate whose test enable is held at 1 on the flat block, and the model's
+scan ports are timed once more with ``scan_en`` held at 1 and must keep their
+slacks.
 The models carry the block's derates, and the top's derates in the ``func``
 file stay on the ports' drivers with the model's own derate set to 1, as
 above.
@@ -330,15 +331,23 @@ their requests without a response. The APB master shares ``presetn``.
 
 At power-on the reset controller asserts both resets together and holds each
 low for at least three cycles of its own clock with that clock running. It
-may then release them in either order, by any margin. Release 1.2 watches
-``presetn`` from the core through three flops of its own, so the core waits
+may then release them in either order, by any margin. The core watches
+``presetn`` through a reset synchronizer of its own on ``clk``, and the APB
+side's synchronized reset through ``u_control.u_apb_reset_sync``, so it waits
 for the APB side's reset before it reloads its configuration or serves a
 register access. Releases 1.0 and 1.1 required ``rst_n`` to stay low until
-``presetn`` had been low for three rising edges of ``pclk``. The change adds
-no port and moves no pin, and its timing views replace those of 1.1. Inside
-the block ``presetn`` now also reaches the flop ``u_control.presetn_first``
-on ``clk``, bounded like the reset synchronizers' inputs, so a top that times
-``presetn`` sees one more asynchronous endpoint.
+``presetn`` had been low for three rising edges of ``pclk``. Inside the block
+``presetn`` reaches the flop ``u_core_apb_reset.first`` on ``clk`` as well as
+the APB side's reset synchronizer on ``pclk``, so a top that times
+``presetn`` sees an asynchronous endpoint on each clock.
+
+Under the rule both clocks run before either reset rises. From release
+2.0, once the core has seen ``presetn`` low it
+waits to see the APB side's reset come and go. If ``clk`` starts only after
+``presetn`` has risen, stops across the end of the APB side's reset, or sees
+a ``presetn`` pulse shorter than three ``pclk`` cycles, the core can wait for
+good, its configuration reload never ends and its ports stay shut. A
+``presetn`` given by the rule ends the wait, and ``rst_n`` does not.
 
 When both resets are low together, both configuration copies end at their
 reset values (directory base 0, every checker enabled), so software must
@@ -368,8 +377,10 @@ Scan
 ``scan_in[8]`` and ``scan_out[8]`` the ``pclk`` chain. The chains are stitched
 by placement and stitched again in the order of the built clock tree, so the
 order of the flops on a chain is set by the layout and is published only in
-the netlist. Each ``clk`` chain holds 794 or 795 flops and the ``pclk`` chain
-240. In mode ``func`` the chip holds ``scan_en`` low.
+the netlist. On the layout of releases 1.1 and 1.2 each ``clk`` chain held
+794 or 795 flops and the ``pclk`` chain 240. Release 2.0 also puts the five
+flops that hold the core off at power-on on the ``clk`` chains. In mode ``func``
+the chip holds ``scan_en`` low.
 
 IR drop
 -------
@@ -383,3 +394,24 @@ of the chip's limit. The final run (record "Clock slew at the leaves of the
 gated trees") measured 1.17 % (8.2 mV) on ``VDD`` and 1.60 % (11.2 mV) on
 ``VSS`` at the workload's 128.4 mW at TT, with each array drawing the power
 that the specification gives it on top of its model.
+
+From release 1.2 to 2.0
+-----------------------
+
+Release 2.0 has the outline, pins, floorplan, power grid and ``VDD_SNS`` feed
+of release 1.2, and its power-on rule. A chip that takes 1.2 changes no pin,
+outline, supply or power-on sequence for 2.0. The block is built again from
+the RTL with the power-on change folded in, so the chip takes a new netlist,
+GDS and timing views, which replace those of 1.2.
+
+Inside the block the three flops that watched ``presetn`` in 1.2 give way to
+the reset synchronizer ``u_core_apb_reset`` on ``clk``, a second one,
+``u_control.u_apb_reset_sync``, which carries the APB side's reset into
+``clk``, and the flop ``u_control.apb_reset_awaited``. Their five flops are
+scan flops on the ``clk`` chains. The bound on ``presetn`` that ended at
+``u_control.presetn_first`` in 1.2 ends at ``u_core_apb_reset.first`` in 2.0.
+It is 1111 ps in ``func`` and 10000 ps in ``shift``, with no hold check, so
+that the core sees ``presetn`` within a cycle of ``rst_n`` at power-on, and
+the written constraints carry it. The APB side's reset reaches
+``u_control.u_apb_reset_sync.first`` under the bound of one ``clk`` period
+that the handshakes from ``pclk`` to ``clk`` keep.

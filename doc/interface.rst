@@ -1338,11 +1338,13 @@ held low for at least three cycles of its clock with the clock running.
        either rises. Either may then rise first, by any margin. Both copies
        are invalid and both end at the reset values.
 
-The core sees ``presetn`` through three flops of its own on ``clk`` and
-takes no request or acknowledge from the APB side while it sees the pin low.
-At power-on the APB flops hold no known value until ``presetn`` has acted, so
-the core's reload and its register accesses wait until the APB side has been
-reset, whichever reset rises first. The power-on rule differs by release.
+The core sees ``presetn`` through a reset synchronizer of its own on ``clk``,
+and the APB side's synchronized reset through another. It takes no request or
+acknowledge from the APB side from the time it sees the pin low until it has
+seen the APB side's reset come and go. At power-on the APB flops hold no known value until
+``presetn`` has acted, so the core's reload and its register accesses wait
+until the APB side has been reset, whichever reset rises first. The power-on
+rule differs by release.
 
 .. list-table::
    :header-rows: 1
@@ -1350,6 +1352,8 @@ reset, whichever reset rises first. The power-on rule differs by release.
 
    * - release
      - power-on rule
+   * - 2.0
+     - The same rule as 1.2.
    * - 1.2
      - Both resets fall together, each is held low for three cycles of its
        own clock with the clock running, and then either rises first.

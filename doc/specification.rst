@@ -62,8 +62,7 @@ Clocks, modes and resets
        ``clk``.
    * - ``presetn``
      - APB reset, active low, through a two-flop reset synchronizer on
-       ``pclk``. From release 1.2 the core also watches it through three
-       flops on ``clk``.
+       ``pclk``, and through a second one on ``clk`` that the core watches.
    * - supplies
      - ``VDD`` and ``VSS``, and ``VDD_SNS`` for the sensor alone.
    * - corners
@@ -76,8 +75,9 @@ every port in mode ``shift``. Every port is driven by ``BUFx2_ASAP7_75t_R``
 and loaded with 5 fF. The locked limits of the sign-off configuration hold
 these figures.
 
-Every flop has a synchronous, active-high reset from its domain's
-synchronizer, because the ASAP7 scan flops have neither set nor clear. A
+Every flop but those of the synchronizers and ``apb_reset_awaited`` has a
+synchronous, active-high reset from its domain's synchronizer, because the
+ASAP7 scan flops have neither set nor clear. A
 synchronous reset acts two or three edges after the pin falls, so each ready
 output is the AND of its registered grant and the raw reset pin. These four
 gates are the only places where a raw reset meets logic outside the
@@ -86,18 +86,42 @@ synchronizers, and their paths are bounded as asynchronous inputs.
 Only two things cross between the clock domains, the register access and
 configuration handshakes. Each is a four-phase request and acknowledge, both
 passed through ``pickaxe_synchronizer``, with the data held stable while the
-request is up.
+request is up. Besides them, the APB side's synchronized reset is carried
+into ``clk`` to hold the core off, as described below.
 
-Release 1.2 lets either reset rise first at power-on. The core samples the
-raw ``presetn`` pin through three flops without reset on ``clk``
-(``presetn_first``, ``presetn_second`` and ``presetn_third`` in ``u_control``),
-and while the last of them holds the pin low the core takes neither the
-register-access request nor the reload acknowledge from the APB side. So the
-core never reads the APB side's handshake flops before they are reset. The
-third flop keeps the core waiting one ``clk`` cycle after the APB side's
-reset values have passed its two-flop synchronizers. The change was made as
-an ECO on the released layout, and the interface specification's Resets
-section gives the power-on rule of each release.
+Either reset may rise first at power-on. The core watches the ``presetn`` pin
+through a reset synchronizer of its own on ``clk``, ``u_core_apb_reset``,
+whose output ``core_apb_reset`` is high while the core sees the pin low. In
+``u_control`` a second reset synchronizer on ``clk``, ``u_apb_reset_sync``,
+takes the APB side's own synchronized reset ``apb_reset``, and its output
+``apb_reset_seen`` is high while the core sees the APB side in reset. The
+flop ``apb_reset_awaited`` is set while ``core_apb_reset`` is high and
+cleared once ``apb_reset_seen`` has been seen high. While any of the three is
+high (``apb_held``), the core takes neither the register-access request nor
+the reload acknowledge from the APB side.
+
+So the core takes nothing from the APB side from the time it sees the pin low
+until it has seen the APB side's reset come and go. The pin closes the gate
+at power-on, before any APB flop holds a known value, and the APB side's
+reset opens it once the APB flops have held their reset values for at least
+one ``pclk`` cycle, however late ``presetn`` reaches either synchronizer.
+These five flops take no reset of their own, so an ``rst_n`` in that window
+cannot open the gate early. The path from the pin to ``u_core_apb_reset`` is
+bounded to one ``clk`` period, so that the core's view of ``presetn`` stays
+within a cycle of its view of ``rst_n`` at power-on. The interface
+specification's Resets section gives the power-on rule of each release.
+
+Release 1.2 made the change as an ECO on release 1.1's layout, with three
+flops without reset on ``clk`` that watched the raw pin and no view of the APB
+side's reset. That scheme holds the core off only while ``presetn`` reaches
+the synchronizers of the two domains within about one ``clk`` period of each
+other, counting ``pclk``'s insertion. The review of release 2.0's plan showed
+in simulation that with ``presetn`` reaching ``u_apb_reset`` 1.5 ns or more
+after the core's first flop on ``clk``, the core takes the APB side's
+handshake flops before they are reset (design review, section Power-on reset
+order in the RTL). Release 1.2's arrival report timed the handshake leg of
+that sum but not the leg from the pin to ``u_apb_reset``. Release 2.0 no
+longer depends on either.
 
 Units
 -----
@@ -122,18 +146,23 @@ Units
      - ``u_control``
      - APB register file, configuration copies, error log and counters,
        injection controls, the clock-domain handshakes and the sensor
-       interface.
+       interface. ``u_apb_reset_sync`` carries the APB side's reset into
+       ``clk``, and ``apb_reset_awaited`` holds the core off until it has
+       been seen.
    * - sensor
      - ``u_sensor``
      - ``td_sensor`` black box on ``pclk``.
    * - reset synchronizers
-     - ``u_core_reset``, ``u_apb_reset``
-     - Two flops each.
+     - ``u_core_reset``, ``u_apb_reset``, ``u_core_apb_reset``
+     - Two flops each. ``u_core_reset`` takes ``rst_n`` on ``clk``,
+       ``u_apb_reset`` takes ``presetn`` on ``pclk`` and
+       ``u_core_apb_reset`` takes ``presetn`` on ``clk``. A fourth,
+       ``u_control.u_apb_reset_sync``, takes the APB side's reset on
+       ``clk``.
 
 SRAMs are reached only through ``pickaxe_tlb_ram`` and ``pickaxe_walk_ram``,
 clock gates only through ``pickaxe_clock_gate`` and synchronizers only through
-``pickaxe_synchronizer`` and ``pickaxe_reset_synchronizer``, apart from release
-1.2's three flops that watch ``presetn``. Clock gates serve
+``pickaxe_synchronizer`` and ``pickaxe_reset_synchronizer``. Clock gates serve
 wide register groups that load rarely, which are the walk-slot state, the hint
 registers, the install unit's codeword registers, the configuration copies and
 the error log. Each walk slot has two gates, one for the fields loaded at walk
@@ -606,22 +635,22 @@ described in the integration notes.
 Test
 ----
 
-Every flip-flop of release 1.1 is a scan flop. There are eight ``clk`` chains on
-``scan_in[7:0]`` and ``scan_out[7:0]`` and one ``pclk`` chain on
-``scan_in[8]`` and ``scan_out[8]``. They are stitched by location after
+Every flip-flop is a scan flop (ASAP7 ``SDFH``), the synchronizer flops
+among them. The five flops that hold the core off at power-on, those of
+``u_core_apb_reset`` and ``u_control.u_apb_reset_sync`` and
+``apb_reset_awaited``, are on the ``clk`` chains like any other. There are
+eight ``clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` and one
+``pclk`` chain on ``scan_in[8]`` and ``scan_out[8]``. They are stitched by location after
 placement and stitched again once the clock tree is built, leaf by leaf and
 branch by branch from the latest clock to the earliest, so that a flop's scan
-neighbour is mostly clocked no later than the flop itself. Every clock
-gate takes ``scan_en`` on its test enable, so the gated registers shift. The
-platform's default list of cells not to use bars ``SDF*`` and ``ICG*``, so the
-flow replaces it with a list that keeps the platform's other entries and
-allows those two. A simulation of the shifted netlist passes a pattern through
-every chain.
-
-Release 1.2 adds three plain flops, ``presetn_first``, ``presetn_second`` and
-``presetn_third``, which stay out of the chains. The ECO that adds them keeps
-the released chains as stitched, and a flop in a chain would rewire them.
-None of them ends a chain, and a capture test does not reach them.
+neighbour is mostly clocked no later than the flop itself. A synchronizer's
+first stage is followed on its chain by its own second stage, so that its
+output reaches nothing beyond the synchronizer but that stage's scan input,
+and no chain ends on a synchronizer stage. Every clock gate takes ``scan_en``
+on its test enable, so the gated registers shift. The platform's default list
+of cells not to use bars ``SDF*`` and ``ICG*``, so the flow replaces it with a
+list that keeps the platform's other entries and allows those two. A
+simulation of the shifted netlist passes a pattern through every chain.
 
 Verification plan
 -----------------
@@ -697,11 +726,11 @@ each of them. After the power-on the bench reads the configuration, STATUS,
 INJECT, the error log and the counters through APB, walks and hits two pages
 at directory base 0, reads the log and counters again and purges, and only
 then starts the stream. The four-state reset check runs in the orders
-``ordered`` and ``core_first``, on the RTL as written and on the RTL with
-each process written as multiplexers by Yosys. Icarus takes an unknown
-``if`` condition as false, while an unknown select gives an unknown result
-wherever the two inputs differ, so only the second form shows an unknown
-that reaches a decision.
+``ordered`` and ``core_first``, on the RTL as written, on the RTL with each
+process written as multiplexers by Yosys and on the netlist. Icarus takes an
+unknown ``if`` condition as false, while an unknown select gives an unknown
+result wherever the two inputs differ, so only the second and third forms
+show an unknown that reaches a decision.
 
 Each run replays a stream of commands that the reference model generates.
 Three directed cases need port timing or array words that a stream cannot
@@ -801,11 +830,11 @@ The project's own scripts cover what the command does not measure.
      - The final netlist holds two complete walkers with equal flop counts.
 
 CI runs ``signoff run --only lock,design,bench,coverage,mutants``, the
-change's bench, the four-state reset checks, the flow through global
-placement, the floorplan check and ``signoff run --early`` on every
-landing. ``make signoff`` rebuilds the block from a clean checkout to
-GDS and runs the command and the scripts. A target that is not yet met
-stands in ``signoff/pending`` with its figure.
+four-state reset checks on both forms of the RTL and on the synthesized
+netlist, the flow through global placement, the floorplan check and
+``signoff run --early`` on every landing. ``make signoff`` rebuilds the block
+from a clean checkout to GDS and runs the command and the scripts. A target
+that is not yet met stands in ``signoff/pending`` with its figure.
 
 The cell counts and areas in section Size are from the first synthesis, and
 the figures of the placed and finished block are in the run records. Every
