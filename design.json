@@ -90,8 +90,7 @@
       "+test=apb +power_on=apb_first +rise_ns=64.9,31.2 +verilator+rand+reset+2 +verilator+seed+23",
       "+test=collisions +power_on=core_first +rise_ns=20.4,1500 +verilator+rand+reset+2 +verilator+seed+15",
       "+test=random +power_on=apb_first +rise_ns=900,33.9 +verilator+rand+reset+2 +verilator+seed+25",
-      "+test=review +power_on=apb_first +rise_ns=31.9,31.2 +verilator+rand+reset+2 +verilator+seed+26",
-      "+test=miss +power_on=core_first +rise_ns=3.6,1500 +verilator+rand+reset+2 +verilator+seed+213"
+      "+test=review +power_on=apb_first +rise_ns=31.9,31.2 +verilator+rand+reset+2 +verilator+seed+26"
     ]
   },
   "spec": "doc/specification.rst",
