@@ -506,8 +506,13 @@ cell. No gate-level, scan or timing run was part of the review.
      - 168
      - 64 hang (P3)
 
-In the base design's bench a mutant that holds ``u_core_apb_reset`` released
-survived the first mutant run of 2.0, since the core needs the pin's view only
-when the APB side powers up released. A sweep of 96 random starts of the
-``miss`` stream at 3.6 ns caught it in 7 and passed every one on the design,
-and the bench gained one of those starts (record "Release 2.0").
+A mutant that holds ``u_core_apb_reset`` released survives the bench in
+sign-off's mutant run of 2.0, since the core needs the pin's view only when
+the APB side powers up released, and a two-state simulation reaches that from
+few random starts. A sweep of 96 random starts of the ``miss`` stream at
+3.6 ns on the RTL caught it in 7 and passed all 96 on the design. The bench
+cannot take such a start, because sign-off allows twelve runs and simulates
+the mutant on the netlist that Yosys reads, whose random start differs. The
+four-state reset check on the RTL as elaborated catches it, failing in
+``core_first`` with every ready output unknown, and it stays listed as a
+survivor (record "Release 2.0").
