@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pickaxe_mmu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench function model model-test cases early check-floorplan ci reset-states tests-1.1 picture scan-flush check-routed check-walkers power-sources signoff clock-report final-picture
+.PHONY: bench function model model-test cases early check-floorplan ci reset-states tests-1.1 scan-wiring picture scan-flush check-routed check-walkers power-sources signoff clock-report final-picture
 
 # function group on the RTL
 bench:
@@ -74,6 +74,11 @@ check-routed: route
 	python3 scripts/check_routed.py $(ROUTED_ODB) || status=1; \
 	python3 scripts/check_sensor_drop.py build/signoff/pickaxe_mmu || status=1; \
 	exit $$status
+
+# each chain's flops and flop-to-flop wiring on the final block
+SCAN_WIRING_ODB ?= $(FINAL_ODB)
+scan-wiring:
+	openroad -python -exit scripts/scan_wiring.py $(SCAN_WIRING_ODB)
 
 # two complete walkers on the routed block
 check-walkers: route

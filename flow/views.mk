@@ -21,7 +21,7 @@ VIEWS_LIBS_FF = $$(FAST_LIB_FILES)
 VIEWS_LIBS_TT = $$(TC_NLDM_LIB_FILES) $(VIEWS_KIT)/lib/NLDM/fakeram_256x64.lib \
 	$(VIEWS_KIT)/lib/NLDM/fakeram7_128x64.lib $(CURDIR)/views/td_sensor_tt.lib
 
-.PHONY: views views-check views-check-broken
+.PHONY: views views-check views-check-broken compare-lef
 
 views: $(VIEW_FILES)
 	FLOW_HOME=$(FLOW_HOME) bash scripts/check_views.sh $(VIEWS_DIR)
@@ -79,3 +79,7 @@ $(VIEWS_DIR)/td_sensor_stub.v: views/td_sensor_tt.lib
 	mkdir -p $(@D)
 	yosys -q -p 'read_liberty -lib $<; write_verilog -noattr -blackboxes $@'
 
+# outline and pins against release 1.2's abstract, taken from a build of its commit
+RELEASE_1_2_LEF ?= build/release_1_2/views/pickaxe_mmu.lef
+compare-lef: $(VIEWS_DIR)/pickaxe_mmu.lef
+	python3 scripts/compare_lef.py $(RELEASE_1_2_LEF) $(VIEWS_DIR)/pickaxe_mmu.lef
