@@ -48,11 +48,6 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
                            $(PROJECT_DIR)/views/td_sensor_tt.lib
 
 # floorplan
-export FLOORPLAN_UTILIZATION = 54
-export FLOORPLAN_ASPECT = 1.6
-# Taps, repair, the clock tree and hold buffers added 17 % to the cell area after scan replacement
-# by global routing in the first pass, and the outline is sized for that final area.
-export FLOORPLAN_CELL_GROWTH = 1.17
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan_setup.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl

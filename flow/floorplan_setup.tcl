@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] scan_flops.tcl]
 
-# outline from the synthesized area
+# synthesized area
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set macro_area 0.0
@@ -15,24 +15,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps, repair, the clock tree and hold buffers add to the synthesized cells, so the outline
-# is sized for the area of the finished block.
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect $::env(FLOORPLAN_ASPECT)
-set core_area [expr {($macro_area + $cell_area * $::env(FLOORPLAN_CELL_GROWTH)) / $utilization}]
-
-# The margin is four rows, which keeps the rails of the first row in the platform's order.
-set row 0.27
-set site 0.054
-set margin [expr {4 * $row}]
-
-# die height whose core, at the die's aspect, has the area above
-set height [expr {(2.0 * $margin * (1.0 + $aspect) + sqrt(pow(2.0 * $margin * (1.0 + $aspect), 2) - 4.0 * $aspect * (4.0 * $margin * $margin - $core_area))) / (2.0 * $aspect)}]
-set core_height [expr {2 * $row * round(($height - 2 * $margin) / (2 * $row))}]
-set core_width [expr {$site * round(($aspect * $height - 2 * $margin) / $site)}]
-
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# The outline is the one frozen at RTL freeze, which the chip's floorplan holds. It was sized
+# from release 1.0's synthesized area and is no longer derived from the netlist, so that a change
+# to the RTL keeps the die, the pins and the macro places of the released block.
+set margin 1.08
+set die_width 240.732
+set die_height 150.660
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 utl::info FLW 903 [format "cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]

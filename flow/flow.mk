@@ -57,7 +57,7 @@ $(FLOW_KEYS)/synth.key: FORCE
 	@$(FLOW_KEY) synth $@ -- $(FLOW_ORFS) -s
 
 $(FLOW_KEYS)/floorplan.key: FORCE
-	@$(FLOW_KEY) floorplan $@ flow/scan_flops.tcl flow/sensor_supply.tcl flow/array_straps.tcl $(FLOW_CORNER_SETTINGS) FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_CELL_GROWTH -- $(FLOW_ORFS) -s
+	@$(FLOW_KEY) floorplan $@ flow/scan_flops.tcl flow/sensor_supply.tcl flow/array_straps.tcl $(FLOW_CORNER_SETTINGS) flow/floorplan_setup.tcl -- $(FLOW_ORFS) -s
 
 $(FLOW_KEYS)/place.key: FORCE
 	@$(FLOW_KEY) place $@ $(FLOW_CORNER_SETTINGS) -- $(FLOW_ORFS) -s
