@@ -499,8 +499,11 @@ taps, repair, the clock tree and hold buffers had added 17 % to that in the
 first pass through routing (record "Routing to GDS and the first whole
 sign-off run"). The core is sized for 12,102 + 5,987 x 1.17 um2 at 54 %.
 That makes a core of 35,428 um2 and a die of 240.73 x 150.66 um, within 2 %
-of the planned core. The widths and heights below are derived for the planned
-core and are checked against the frozen outline. In release 1.0's build the
+of the planned core. The floorplan stage holds that die as fixed figures and
+no longer derives it from the netlist, so that release 2.0, whose netlist is
+smaller, keeps the outline, the pins and the array places of release 1.2.
+The widths and heights below are derived for the planned core and are
+checked against the frozen outline. In release 1.0's build the
 floorplan stage reports 18,095 um2 of cells and macros, 5,993 um2 of them
 logic.
 

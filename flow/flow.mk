@@ -112,9 +112,12 @@ $(ROUTED_ODB): $(DETAILED_ROUTED_ODB) $(FLOW_KEYS)/eco.key
 	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco CORNERS='slow typical fast'
 	$(FLOW_ORFS) $(FLOW_ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# density fill, final report and GDS, the stream written again without the dates of the run
+# Density fill, final report and GDS, the stream written again without the dates of the run.
+# The flow's two targets run in two calls, since under make -j one call ran them side by side
+# and the stream merge read a DEF that the final report had not yet written.
 $(FINAL_GDS): $(ROUTED_ODB) $(FLOW_KEYS)/final.key
-	$(FLOW_ORFS) do-finish do-gds
+	$(FLOW_ORFS) do-finish
+	$(FLOW_ORFS) do-gds
 	$${PYTHON_EXE:-python3} flow/stream_out.py $@
 
 # continuous integration: global placement held to both modes' constraints, its macros and supplies

@@ -281,3 +281,15 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0 (router and deck)
      - 35,428
      - "Release 1.2"
+   * - release 2.0 at ``41480aa``, ``make signoff`` on a clean clone with an
+       empty ``build/``, then resumed
+     - detailed routing with no violation, then a stop in the routed-block
+       ECO stage on ``EST-0104``, both times
+     - 6
+     - 0 (worst slack +5.7 after routing)
+     - 0
+     - +0.3 after routing, before the ECO stage
+     - 0
+     - 0 (router)
+     - 35,428
+     - "Release 2.0, first build"

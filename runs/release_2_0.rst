@@ -1,0 +1,137 @@
+Release 2.0, first build
+========================
+
+Release 2.0 folds release 1.2's power-on change into the RTL and builds the
+block again from it, with every flop a scan flop (design review, section
+Power-on reset order in the RTL). This record covers its first build from a
+clean clone. The block is not signed off yet, and release 1.2 stays the
+released design.
+
+Outline
+-------
+
+The floorplan stage sized the die from the synthesized area. 2.0's netlist
+is smaller than 1.1's, so a development build of commit ``51fb11d`` came out
+with a die of 36,114 um2 against release 1.2's 36,269 um2, and its pins moved
+with the outline. That breaks the frozen outline and pin places that the
+chip's floorplan holds. Commit ``41480aa`` holds the die at release 1.2's
+240.732 x 150.660 um in ``flow/floorplan_setup.tcl``, and the floorplan
+stage's key now hashes that script. The release build's floorplan printed::
+
+   [INFO FLW-0903] cells 5966 um2, macros 12102 um2, die 240.732 x 150.660 um
+
+The development build's results before that change are void for 2.0 and are
+not used below.
+
+Runs
+----
+
+A clean clone of commit ``41480aa``, with ``build/`` linked to an empty
+folder, ran ``make signoff FLOW_THREADS=8``. Synthesis, floorplan, placement,
+the clock tree, global routing and detailed routing passed. The tree stage
+inserted 1,684 hold buffers and global routing 289 more, with no overflow.
+Detailed routing ended with no violation. The routed-block ECO stage then
+read the routed block at::
+
+   [INFO FLW-0941] routed: worst setup slack 5.7 ps, worst hold slack 0.3 ps
+
+and stopped at its ``global_route -start_incremental``, after the three
+threshold swaps for slew and none for setup::
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: eco.tcl, 144 EST-0104
+
+``make signoff``, started again in the same clone, resumed at the ECO stage
+and stopped at the same command with the same figures, so the stop repeats.
+The stage's script up to that command, run by hand on the same routed
+database and parasitics with 4 and with 8 threads, passed it, but those runs
+left out the flow's ``DONT_USE_CELLS``, so they differ from the stage in the
+cells that the constraints forbid. The cause in the tool was not found.
+
+The function checks ran in a CI rehearsal of commit ``41480aa``, a clean
+clone run by ``.ci/run`` under ``env -i`` with an empty ``HOME``,
+``SIGNOFF_CORES=6`` and ``FLOW_THREADS=6``, which passed in 542 s::
+
+   PASS  bench        16 of 16 items passed, 19 s
+   PASS  coverage     3 of 3 items passed, 22 s
+   PASS  mutants      2 of 2 items passed, 91 s
+   floorplan check passed: 11 of 11 items
+
+Its figures beside release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - 2.0, CI rehearsal of ``41480aa``
+   * - line coverage
+     - 100 %
+     - 100 %
+   * - branch coverage
+     - 99.75 %
+     - 99.75 %
+   * - mutants, all modules
+     - 30 of 30
+     - 29 of 30
+   * - mutants, control logic
+     - 20 of 20
+     - 20 of 20
+
+The surviving mutant holds ``u_core_apb_reset.second`` at 1, so that the core
+never sees ``presetn`` low. The bench's twelve runs do not catch it, and the
+four-state check on the RTL as elaborated does (design review, section
+Power-on reset order in the RTL). The four-state check passed in the same
+rehearsal on the RTL as written, as elaborated and on the synthesized
+netlist.
+
+The new tests on 1.1
+--------------------
+
+``make tests-1.1`` at commit ``41480aa`` ran the bench and the four-state
+check on release 1.1's RTL from commit ``3bb086c``. The bench failed its four
+runs with ``rst_n`` released first, and the four-state check failed on the
+RTL as elaborated and passed on the RTL as written, which cannot fail on 1.1::
+
+   FAIL  bench        12 of 16 items passed, 33 s
+   fail run/test=miss,power_on=core_first,rise_ns=3.6,1500,...: BENCH FAIL after power-on core_first: offset 010 reads 5ffa0000, the specification gives 00000000
+   RESET STATES PASS in power-on ordered and core_first
+   RESET STATES FAIL in power-on core_first
+
+Release 1.2 rebuilt
+-------------------
+
+A clean clone of commit ``e737e4a`` ran ``make gds FLOW_THREADS=8`` and then
+built the ECO's stream. Both layouts came out with release 1.2's checksums
+(SHA-256, first 16 digits)::
+
+   released layout  6_final.odb 29699350ca5154d2  6_final.gds 487fafbbb4418bad  1_2_yosys.v a6e6b825d919c93e
+   ECO              6_final.odb 34eccd2c45cb281a  6_final.gds 603834ad1c8544b4
+
+Its ``make views -j3`` built every view and read each back. The
+abstract that the views script writes from 2.0's detailed-routed database of
+the release build, compared by ``scripts/compare_lef.py`` with that LEF of
+1.2, found no difference::
+
+   SIZE 240.732 BY 150.66 and 240.732 BY 150.66, 718 and 718 pins compared
+   LEF COMPARE PASS: outline and every pin section equal
+
+The comparison is to be made again on 2.0's final database. The views run
+had first stopped with the stream merge reading
+``6_final.def`` before the final report wrote it, since one call of the flow
+ran both targets side by side under ``-j``. The build of 2.0 makes the same
+call, so ``flow/flow.mk`` now runs the final report and the stream in two
+calls.
+
+What failed or went unchecked
+-----------------------------
+
+The release build of ``41480aa`` did not reach a final database in one pass,
+so ``SIGNOFF PASS``, the own checks on the final block, ``signoff run
+--release``, ``make views``, the LEF comparison with release 1.2, the scan
+wiring length and the checksums of 2.0 are still to come. Each such miss
+stands in ``signoff/pending``. The 2.0 figures of the closure table (setup
+and hold at SS and FF, cells, SLVT share, clock slew, port registers, drop
+on ``VDD``, ``VSS`` and ``VDD_SNS``) wait on that final database. Hold
+buffers after the tree rose from release 1.0's 1,050 to 1,684, and the cause
+was not read.
