@@ -5,10 +5,11 @@ read_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Nets that the repair adds or changes are estimated from their global routes, and the others
-# keep their extracted parasitics. These are read ahead of the constraints, so that the port
-# budgets count from the extracted clock arrivals as in sign-off.
-estimate_parasitics -global_routing
+# The repair reads the extracted parasitics alone, ahead of the constraints, so that the port
+# budgets count from the extracted clock arrivals as in sign-off. With parasitics estimated from
+# the global routes loaded beside them, every resizer edit stops with EST-0104 (inconsistent
+# parasitics state), so the nets that the repair adds count without wires until the extraction
+# at the end of this stage.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
 }
