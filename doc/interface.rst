@@ -547,7 +547,8 @@ cycle c + 1. They follow these rules.
 * Otherwise exactly one port is granted. If both valids were high in cycle c,
   the port not granted last is granted. If one valid was high, that port is
   granted. If neither was, the port not granted last is granted. A grant
-  counts as the last grant whether or not the port used its slot.
+  counts as the last grant whether or not the port used its slot. After
+  ``rst_n`` the I port counts as granted last.
 
 The first grant after the block opens is registered in its first open cycle
 and used in the next. A slot granted to a port whose valid is low in that
@@ -641,8 +642,9 @@ a slot it reserves, and only while the block is open. In that slot, if the
 walk ended done and is not purged, one way of the page's set is written. The
 victim is the lowest way marked uncorrectable in the entry, else the lowest
 way marked invalid, else the way named by a 3-bit round-robin counter. The
-counter is reset to 0 by ``rst_n`` and advances by one when a completion that
-will write into a full set is taken. The marks are those seen by the lookup
+counter is reset to 0 by ``rst_n``. A completion that will write into a full
+set takes the way that the counter names and advances it by one, so way 0 is
+the first after ``rst_n``. The marks are those seen by the lookup
 that allocated the entry, in which a way with a double-bit error counts as
 uncorrectable and not valid, with the updates below. The victim is chosen
 from them at edge 1 of the install slot.
@@ -671,16 +673,18 @@ Hints
 A hint transfers (vpn, pages, asid) when ``hint_req_valid`` and
 ``hint_req_ready`` are both high. The region holds ``hint_req_pages`` + 1
 pages from vpn upward. A hint is in progress from its transfer until its
-final result has been taken. ``hint_req_ready`` rises in the cycle after a
-hint stops being in progress, if the block is open, and it is low while
-``rst_n`` is low.
+final result has been taken. ``hint_req_ready`` rises in cycle f + 2 when
+the final result is taken in cycle f, if the block is open, and it is low
+while ``rst_n`` is low.
 
 The pages are looked up one at a time in slots that no L1 port uses. A hint
 page takes a slot only when the slot was granted to a port whose valid is low
 in that slot. It never takes an install, initialization or closed slot, in
 which no port is granted. Under sustained L1 traffic on both ports a hint page
 can wait without limit. Page 0 can use a slot from the cycle after the hint's
-transfer, and page i + 1 from the cycle after result i has been taken.
+transfer, and page i + 1 from the cycle after result i has been taken. A page
+takes the first slot it can use, and its result is on the pins in cycle 6 of
+that slot.
 
 Each page gives one result, held with ``hint_rsp_valid`` until
 ``hint_rsp_ready``. A hint page never starts a walk.
@@ -725,7 +729,11 @@ taken, and its response is awaited.
 A response with ``l2_rsp_err`` high or with wrong data parity repeats that
 fetch once. A second failure of the same fetch ends the walk with error. Each
 failure is logged and counted. The data parity check has an enable
-(CHECK_L2_PARITY), but ``l2_rsp_err`` is always honoured.
+(CHECK_L2_PARITY), but ``l2_rsp_err`` is always honoured. With
+CHECK_L2_PARITY off, the lanes are used as received. A wrong lane over the
+frame bits reaches the predicted parity of the next fetch address, or fp of a
+leaf, and a wrong lane 0 reaches the attribute parity of a leaf, where the
+address-parity, merge-parity and concatenation checks report it.
 
 Walks
 ~~~~~
@@ -938,8 +946,8 @@ core is out of reset.
      - [10:0] one enable per checker
    * - 0x01C
      - INJECT
-     - W1S, core
-     - [12:0] one armed bit per injection
+     - RW1S, core
+     - [12:0] one armed bit per injection. Reads the armed bits.
    * - 0x020
      - ERROR_LOG
      - RO, write clears, core
@@ -1099,17 +1107,18 @@ was clear before it.
        PARITY_COUNT + 1, log class 3.
    * - 3
      - INDEX_PARITY
-     - next hit: data-word index parity of the hit way inverted before the
-       check
+     - next lookup or hint page that hits: data-word index parity of the
+       hit way inverted before the check
      - Error, PARITY_COUNT + 1, log class 4.
    * - 4
      - MULTIPLE_HIT
-     - next hit: hit bit of the next way (hit way + 1, modulo 8) forced at
-       the multiple-hit check only
+     - next lookup or hint page that hits: hit bit of the next way (hit
+       way + 1, modulo 8) forced at the multiple-hit check only
      - Error, PARITY_COUNT + 1, log class 5.
    * - 5
      - MERGE_PARITY
-     - next hit: frame bit 0 inverted after the two-way merge
+     - next lookup or hint page that hits: frame bit 0 inverted after the
+       two-way merge
      - Error, PARITY_COUNT + 1, log class 6. On an L1 port the
        concatenation check fails in the same cycle, and the log keeps
        class 6.
@@ -1120,8 +1129,8 @@ was clear before it.
      - Error, PARITY_COUNT + 1, log class 7.
    * - 7
      - L2_PARITY
-     - next L2 response for an outstanding fetch: data bit 0 inverted before
-       the parity check
+     - next L2 response for an outstanding fetch: data bit 0 inverted at the
+       parity checker's input only. The walk uses the data as received.
      - The fetch is repeated and the walk answers done.
        L2_ERROR_COUNT + 1, log class 8.
    * - 8
@@ -1250,7 +1259,8 @@ Sensor and power-management port
 
 The sensor interface runs on ``pclk``. While SENSOR_CONTROL.enable is high it
 starts a conversion every (interval + 1) x 16 ``pclk`` cycles. The first start
-comes 16 cycles after the interface leaves reset or after enable is set. The
+comes 16 cycles after the interface leaves reset or after enable is set. A new
+interval takes effect at the next start. The
 interface leaves reset two ``pclk`` edges after ``presetn`` rises, and a bench
 should allow one cycle either way on the first start. The sensor returns its
 reading 4 cycles after the start. The interface registers it, so ``pm_valid``
