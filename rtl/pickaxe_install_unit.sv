@@ -42,6 +42,7 @@ module pickaxe_install_unit
   output logic [7:0]           install_way,
   output logic                 install_marking,
   output logic                 install_write,
+  output logic                 install_purged,
   output logic [63:0]          tag_codeword,
   output logic [63:0]          data_codeword,
   output logic [1:0]           install_status,
@@ -64,6 +65,7 @@ module pickaxe_install_unit
   logic [63:0] tag_encoded;
   logic [63:0] data_encoded;
   logic        writes;
+  logic        entering_purged;
   logic        single_injected;
   logic        double_injected;
 
@@ -157,6 +159,7 @@ module pickaxe_install_unit
       done_ready <= 1'b0;
       install_slot <= 1'b0;
       install_busy <= 1'b0;
+      install_purged <= 1'b0;
       round_robin <= '0;
     end else begin
       done_ready <= open & !take & !(install_busy & !finish);
@@ -166,14 +169,19 @@ module pickaxe_install_unit
       end else if (finish) begin
         install_busy <= 1'b0;
       end
+      if (install_slot) begin
+        install_purged <= entering_purged;
+      end
       if (take & will_write & full) begin
         round_robin <= round_robin + 3'd1;
       end
     end
   end
 
-  // a purge after the take cancels the write
-  assign install_write = writes & !slot_purged & !purging;
+  // The slot runs as purged if its walk is purged by the time it enters the request register, a purge
+  // accepted in that cycle included. The write and the completion's answer both follow this one decision.
+  assign entering_purged = slot_purged | purging;
+  assign install_write = writes & !entering_purged;
   assign install_marking = install_busy & writes;
   assign inject_single_act = install_slot & install_write & single_injected;
   assign inject_double_act = install_slot & install_write & double_injected;

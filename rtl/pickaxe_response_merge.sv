@@ -38,7 +38,7 @@ module pickaxe_response_merge
   input  logic [5:0]            install_frame_parity,
   input  logic [7:0]            install_attr,
   input  logic                  install_attr_parity,
-  input  logic                  complete_purged,
+  input  logic                  install_purged,
   input  logic                  complete_itlb,
   input  logic [3:0]            complete_itlb_id,
   input  logic [11:0]           complete_itlb_offset,
@@ -114,7 +114,7 @@ module pickaxe_response_merge
     .parity (lanes)
   );
 
-  assign complete_status = complete_purged ? STATUS_RETRY : install_status;
+  assign complete_status = install_purged ? STATUS_RETRY : install_status;
   assign completion_done = merge_install & (complete_status == STATUS_DONE);
   assign lane_error = (lanes != frame_parity) | ((^attr) != attr_parity);
   assign merge_error = merge_enable & ((|slice_error) | ((merge_hit | completion_done) & lane_error));

@@ -207,6 +207,7 @@ module pickaxe_translate
   logic [7:0]           install_way;
   logic                 install_marking;
   logic                 install_write;
+  logic                 install_purged;
   logic [63:0]          tag_codeword;
   logic [63:0]          data_codeword;
   logic [1:0]           install_status;
@@ -612,7 +613,7 @@ module pickaxe_translate
     .install_frame_parity        (install_frame_parity),
     .install_attr                (install_attr),
     .install_attr_parity         (install_attr_parity),
-    .complete_purged             (complete_purged),
+    .install_purged              (install_purged),
     .complete_itlb               (complete_itlb),
     .complete_itlb_id            (complete_itlb_id),
     .complete_itlb_offset        (complete_itlb_offset),
@@ -690,6 +691,7 @@ module pickaxe_translate
     .install_way          (install_way),
     .install_marking      (install_marking),
     .install_write        (install_write),
+    .install_purged       (install_purged),
     .tag_codeword         (tag_codeword),
     .data_codeword        (data_codeword),
     .install_status       (install_status),
