@@ -31,6 +31,10 @@ module pickaxe_l2_responder
   logic [74:0] stalled_request;
   bit driven_corrupt = 0;
   bit driven_spurious = 0;
+  longint stray_at = -1;
+  logic [2:0] stray_id = '0;
+  longint ready_low_from = -1;
+  longint ready_low_to = -1;
 
   initial begin
     req_ready = 0;
@@ -72,6 +76,9 @@ module pickaxe_l2_responder
       watch_seen = 1;
     end
     fetch_slot[req_addr] = int'(req_id);
+    if (!take_cycle.exists(req_addr)) begin
+      take_cycle[req_addr] = longint'(cycle);
+    end
     pending[req_id] = 1;
     due[req_id] = cycle + longint'(latency) - 1;
     pending_address[req_id] = req_addr;
@@ -90,6 +97,8 @@ module pickaxe_l2_responder
         last_corrupted[i] = 0;
       end
       stalled = 0;
+      stray_at = -1;
+      ready_low_to = -1;
       req_ready <= 0;
       rsp_valid <= 0;
       rsp_err <= 0;
@@ -102,6 +111,9 @@ module pickaxe_l2_responder
       end
       stalled = req_valid && !req_ready;
       stalled_request = {req_addr, req_addr_par, req_id};
+      if (req_valid && !offer_cycle.exists(req_addr)) begin
+        offer_cycle[req_addr] = longint'(cycle);
+      end
 
       // walk step time
       if (req_valid && step_armed[req_id]) begin
@@ -130,7 +142,16 @@ module pickaxe_l2_responder
       end
       driven_spurious = 0;
       driven_corrupt = 0;
-      if (chosen >= 0) begin
+      if (stray_at == longint'(cycle) + 1) begin
+        driven_spurious = 1;
+        stray_driven = stray_at;
+        stray_at = -1;
+        rsp_valid <= 1;
+        rsp_id <= stray_id;
+        rsp_data <= stray_data;
+        rsp_data_par <= byte_lanes(stray_data) ^ {7'd0, stray_wrong_parity};
+        rsp_err <= 0;
+      end else if (chosen >= 0) begin
         corrupt = 0;
         if (corrupt_count > 0) begin
           corrupt = 1;
@@ -147,6 +168,14 @@ module pickaxe_l2_responder
         end
         driven_corrupt = corrupt;
         pending[chosen] = 0;
+        if (pending_address[chosen] == stray_trigger) begin
+          stray_reference = longint'(cycle) + 1;
+          stray_id = 3'(chosen);
+          stray_at = (stray_offset > 0) ? stray_reference + longint'(stray_offset) : -1;
+          ready_low_from = stray_reference + 1;
+          ready_low_to = stray_reference + longint'(ready_low_cycles);
+          stray_trigger = '1;
+        end
         rsp_valid <= 1;
         rsp_id <= 3'(chosen);
         rsp_data <= pending_data[chosen];
@@ -157,15 +186,19 @@ module pickaxe_l2_responder
         driven_spurious = 1;
         rsp_valid <= 1;
         rsp_id <= 3'(spurious_id);
-        rsp_data <= 64'h0123_4567_89AB_CDEF;
-        rsp_data_par <= byte_lanes(64'h0123_4567_89AB_CDEF);
+        rsp_data <= spurious_data;
+        rsp_data_par <= byte_lanes(spurious_data);
         rsp_err <= 0;
         spurious_id = -1;
       end else begin
         rsp_valid <= 0;
         rsp_err <= 0;
       end
-      req_ready <= l2_random_ready ? ($urandom_range(99) < 80) : 1'b1;
+      if (longint'(cycle) + 1 >= ready_low_from && longint'(cycle) + 1 <= ready_low_to) begin
+        req_ready <= 1'b0;
+      end else begin
+        req_ready <= l2_random_ready ? ($urandom_range(99) < 80) : 1'b1;
+      end
     end
   end
 

@@ -681,6 +681,7 @@ module pickaxe_tb;
 
   // directed cases that the generated streams cannot express, run after the stream of their run
   localparam logic [51:0] DIRECTED_BASE = 52'h0_00D1_EC00_0000;
+  localparam logic [11:0] REGISTER_ID = 12'h000;
   localparam logic [11:0] REGISTER_COMMAND = 12'h004;
   localparam logic [11:0] REGISTER_STATUS = 12'h008;
   localparam logic [11:0] REGISTER_DIR_BASE_LOW = 12'h010;
@@ -1135,6 +1136,141 @@ module pickaxe_tb;
     end
   endtask
 
+  task automatic clear_walk_errors();
+    write_register(REGISTER_ERROR_LOG, 32'd0);
+    write_register(REGISTER_L2_ERROR_COUNT, 32'd0);
+    write_register(REGISTER_MISMATCH_COUNT, 32'd0);
+  endtask
+
+  task automatic expect_no_walk_errors(input string what);
+    expect_register(REGISTER_MISMATCH_COUNT, 32'd0, what);
+    expect_register(REGISTER_L2_ERROR_COUNT, 32'd0, what);
+    expect_register(REGISTER_ERROR_LOG, 32'd0, what);
+  endtask
+
+  localparam logic [11:0] STRAY_ASID = 12'h3D1;
+  localparam logic [63:0] STRAY_LEAF = {12'd0, 40'h7E_31C5_A002, 2'd0, 8'hA5, 2'b11};
+
+  // One walk of a new region, with a stray response for its walk slot placed offset cycles after its directory
+  // entry's response in cycle r. Gives the cycles, counted from r, in which its level-5 fetch was first offered and
+  // taken. That fetch is answered 8 cycles after its take, so a fetch sent again for a stray meets it outstanding.
+  task automatic stray_walk(input int trial, input int offset, input int held, input bit wrong_parity,
+                            output int offered, output int taken);
+    logic [63:0] va;
+    logic [63:0] directory;
+    logic [63:0] level5;
+    logic [39:0] frame;
+    string what;
+
+    offered = -1;
+    taken = -1;
+    va = directed_va(20 + trial, 3, 8'(8'h90 + trial), 12'h2C8);
+    frame = 40'h5B_2C3D_0000 | 40'(trial);
+    void'(map_page(STRAY_ASID, va, frame, 8'h4D));
+    directory = {12'd0, DIRECTED_BASE[51:15], STRAY_ASID, 3'b000};
+    level5 = {12'd0, memory[directory][51:12], va[56:48], 3'b000};
+    if (offset == 0) begin
+      what = $sformatf("stray trial %0d without a stray", trial);
+    end else if (wrong_parity) begin
+      what = $sformatf("stray trial %0d in cycle r + %0d with wrong parity", trial, offset);
+    end else begin
+      what = $sformatf("stray trial %0d in cycle r + %0d with good parity", trial, offset);
+    end
+    clear_walk_errors();
+    offer_cycle.delete();
+    take_cycle.delete();
+    $display("%s, l2_req_ready low for %0d cycles", what, held);
+
+    stray_reference = -1;
+    stray_driven = -1;
+    stray_offset = offset;
+    stray_data = STRAY_LEAF;
+    stray_wrong_parity = wrong_parity;
+    ready_low_cycles = held;
+    hold_latency[level5] = 8;
+    stray_trigger = directory;
+    send(trial % 2, va, STRAY_ASID, STATUS_DONE, frame, 8'h4D, MISS_FLAGS, -1, 6);
+    wait_sync(2000);
+    stray_trigger = '1;
+
+    if (stray_reference < 0 || !offer_cycle.exists(level5) || !take_cycle.exists(level5)) begin
+      fail($sformatf("%s: no directory response or no level-5 fetch seen", what));
+      return;
+    end
+    offered = int'(offer_cycle[level5] - stray_reference);
+    taken = int'(take_cycle[level5] - stray_reference);
+    if (offset > 0 && stray_driven != stray_reference + longint'(offset)) begin
+      fail($sformatf("%s: the stray was not on l2_rsp in that cycle", what));
+    end
+    expect_no_walk_errors(what);
+  endtask
+
+  // L2 responses that no taken fetch explains are ignored. A first walk shows its level-5 fetch offered in cycle
+  // r + F. Strays in r + 1 to r + F - 1 come before that fetch is offered, and with l2_req_ready low from r + 1 to
+  // r + F + 6, strays in r + F to r + F + 6 meet it offered and not taken. Then come responses with ids of no walk
+  // slot and random data while the block is idle.
+  task automatic directed_stray_responses();
+    localparam int HELD = 6;
+    int trial = 0;
+    int first_offer;
+    int offered;
+    int taken;
+    int slots;
+    logic [31:0] read_data;
+    bit error;
+
+    $display("directed case stray_responses");
+    directed_setup(32'h7FF);
+    l2_latency_min = 2;
+    l2_latency_max = 2;
+
+    stray_walk(trial++, 0, 0, 0, first_offer, taken);
+    $display("level-5 fetch offered in cycle r + %0d", first_offer);
+    if (first_offer < 2) begin
+      fail($sformatf("the level-5 fetch was offered in cycle r + %0d, leaving no cycle for a stray before it",
+                     first_offer));
+      return;
+    end
+
+    // before the fetch is offered
+    for (int offset = 1; offset < first_offer; offset++) begin
+      for (int wrong = 0; wrong < 2; wrong++) begin
+        stray_walk(trial++, offset, 0, wrong, offered, taken);
+        if (offset >= offered) begin
+          fail($sformatf("stray in r + %0d not before the level-5 fetch, offered in r + %0d", offset, offered));
+        end
+      end
+    end
+
+    // while the fetch is offered and not taken
+    for (int offset = first_offer; offset <= first_offer + HELD; offset++) begin
+      for (int wrong = 0; wrong < 2; wrong++) begin
+        stray_walk(trial++, offset, first_offer + HELD, wrong, offered, taken);
+        if (offset < offered || offset >= taken) begin
+          fail($sformatf("stray in r + %0d not while the level-5 fetch waits, offered in r + %0d and taken in r + %0d",
+                         offset, offered, taken));
+        end
+      end
+    end
+
+    // ids of no walk slot
+    clear_walk_errors();
+    apb_access(0, REGISTER_ID, 32'd0, read_data, error);
+    slots = int'(read_data[3:0]);
+    for (int id = slots; id < 8; id++) begin
+      repeat (4) begin
+        spurious_data = {$urandom, $urandom};
+        spurious_id = id;
+        while (spurious_id >= 0) begin
+          @(posedge clk);
+        end
+        repeat (3) @(posedge clk);
+      end
+    end
+    expect_no_walk_errors("responses with ids of no walk slot");
+    stray_walk(trial++, 0, 0, 0, offered, taken);
+  endtask
+
   // power-on
   localparam logic [11:0] POWER_ON_ASID = 12'h3C5;
   localparam logic [39:0] POWER_ON_TABLES = 40'h0B_5E00_0000;
@@ -1530,6 +1666,9 @@ module pickaxe_tb;
     end
     if (test_name == "purge") begin
       directed_purged_completion();
+    end
+    if (test_name == "miss") begin
+      directed_stray_responses();
     end
 
     repeat (20) @(posedge clk);

@@ -179,11 +179,24 @@ package pickaxe_tb_pkg;
   int corrupt_count = 0;
   bit corrupt_with_err = 0;
   int spurious_id = -1;
+  logic [63:0] spurious_data = 64'h0123_4567_89AB_CDEF;
   logic [7:0] corrupt_lanes[logic [63:0]];
   longint response_cycle[logic [63:0]];
   int fetch_slot[logic [63:0]];
   logic [63:0] watch_address = '1;
   bit watch_seen = 0;
+  longint offer_cycle[logic [63:0]];
+  longint take_cycle[logic [63:0]];
+
+  // A directed stray goes on l2_rsp stray_offset cycles after the response to stray_trigger, with that response's id,
+  // and l2_req_ready is low from the cycle after that response for ready_low_cycles cycles.
+  logic [63:0] stray_trigger = '1;
+  int stray_offset = 0;
+  logic [63:0] stray_data = '0;
+  bit stray_wrong_parity = 0;
+  int ready_low_cycles = 0;
+  longint stray_reference = -1;
+  longint stray_driven = -1;
 
   // directed timing
   bit events_armed = 0;
