@@ -1271,6 +1271,188 @@ module pickaxe_tb;
     stray_walk(trial++, 0, 0, 0, offered, taken);
   endtask
 
+  // I-port hits, by the cycle of their acceptance
+  bit watch_hits = 0;
+  longint hit_accepted[$];
+  longint accepted_i[16];
+
+  // With no hint in progress hint_req_ready is high exactly while the block is open. Unlike the L1 grants it stays
+  // high in an install slot, which can come just before a purge's close and would hide the close's cycle.
+  longint hint_closed = -1;
+  int lookup_gaps = 0;
+
+  always @(posedge clk) begin
+    if (watch_hits && rst_n) begin
+      if (!hint_req_ready && hint_closed < 0) begin
+        hint_closed = longint'(cycle);
+      end
+      if (event_cycle[EVENT_ACCEPT_D] >= 0 && hint_closed < 0 && !itlb_req_valid) begin
+        lookup_gaps++;
+      end
+      if (itlb_rsp_valid && itlb_rsp_status == STATUS_DONE
+          && longint'(cycle) - accepted_i[itlb_rsp_id] == HIT_LATENCY) begin
+        hit_accepted.push_back(accepted_i[itlb_rsp_id]);
+      end
+      if (itlb_req_valid && itlb_req_ready) begin
+        accepted_i[itlb_req_id] = longint'(cycle);
+      end
+    end
+  end
+
+  localparam logic [11:0] PURGE_SWEEP_ASID = 12'h2F4;
+  localparam logic [39:0] PURGE_SWEEP_FRAME = 40'hC3_5A69_0E00;
+  int sweep_done = 0;
+  int sweep_retry = 0;
+
+  // A D-port miss of a page of a new region walks while the I port looks the page up in every cycle, and a purge
+  // starts a fixed number of pclk edges after the miss. The leaf's latency places the walk's end against the purge.
+  // Gives the cycle of the block's close counted from the leaf response, and counts the walk's answer.
+  task automatic purge_sweep_trial(input int trial, input int hold, output bit measured, output int offset);
+    localparam int LOOKUPS = 12;
+    localparam int PURGE_DELAY = 5;
+    logic [63:0] va;
+    logic [63:0] leaf;
+    logic [39:0] frame;
+    bit hit_before_reopen;
+    longint hit_cycle;
+    bit answered_retry;
+
+    measured = 0;
+    offset = 0;
+    va = directed_va(31 + trial, 5, 8'h6B, 12'h1F0);
+    frame = PURGE_SWEEP_FRAME | 40'(trial);
+    leaf = map_page(PURGE_SWEEP_ASID, va, frame, 8'h72);
+    clear_answers();
+    hit_accepted.delete();
+    hint_closed = -1;
+    lookup_gaps = 0;
+    arm_events(leaf);
+    watch_answers = 1;
+    watch_hits = 1;
+    hold_latency[leaf] = hold;
+
+    while (apb_busy) begin
+      @(posedge pclk);
+    end
+    apb_busy = 1;
+    @(posedge pclk);
+    send(1, va | 64'h0A8, PURGE_SWEEP_ASID, STATUS_DONE, frame, 8'h72, 16'd0, 0);
+    for (int i = 0; i < LOOKUPS; i++) begin
+      send(0, va | 64'(i << 4), PURGE_SWEEP_ASID, STATUS_DONE, frame, 8'h72, 16'd0);
+    end
+    fork
+      begin
+        repeat (PURGE_DELAY) @(posedge pclk);
+        write_register(REGISTER_COMMAND, 32'd1, 1);
+      end
+    join_none
+    wait_sync(4000);
+    while (apb_busy) begin
+      @(posedge clk);
+    end
+    wait_open();
+    watch_answers = 0;
+    watch_hits = 0;
+    hold_latency.delete(leaf);
+
+    if (hint_closed < 0 || event_cycle[EVENT_REOPEN] < 0 || event_cycle[EVENT_RESPONSE] < 0
+        || first_cycle[1][0] < 0) begin
+      fail($sformatf("purge trial %0d: no close and reopen of the block, no leaf response or no answer", trial));
+      return;
+    end
+    if (lookup_gaps != 0) begin
+      fail($sformatf("purge trial %0d: the I port left %0d cycles without a lookup before the block closed", trial,
+                     lookup_gaps));
+    end
+    hit_before_reopen = 0;
+    foreach (hit_accepted[i]) begin
+      if (hit_accepted[i] < event_cycle[EVENT_REOPEN] && !hit_before_reopen) begin
+        hit_before_reopen = 1;
+        hit_cycle = hit_accepted[i];
+      end
+    end
+    measured = 1;
+    offset = int'(hint_closed - event_cycle[EVENT_RESPONSE]);
+    offsets_seen[offset] = 1;
+    answered_retry = first_status[1][0] == STATUS_RETRY;
+    if (answered_retry) begin
+      sweep_retry++;
+    end else begin
+      sweep_done++;
+    end
+    $display("purge trial %0d: leaf latency %0d, block closed %0d cycles after the leaf response, walk answered %0s%0s",
+             trial, hold, offset, answered_retry ? "retry" : "done",
+             hit_before_reopen ? $sformatf(", a lookup accepted in cycle %0d hit", hit_cycle) : "");
+    if (answered_retry && hit_before_reopen) begin
+      fail($sformatf("purge trial %0d: the walk of va %h answered retry in cycle %0d, and a lookup accepted in cycle %0d hit the page",
+                     trial, va, first_cycle[1][0], hit_cycle));
+    end
+  endtask
+
+  // A completion that entered the pipeline before a purge's acceptance writes and answers done, and one that entered
+  // after it writes nothing and answers retry. A walk answered retry must therefore leave no lookup accepted before
+  // the block reopens that hits its page. The block closes one cycle after the acceptance, and the sweep places the
+  // close at every cycle from the walk's leaf response to its answer, as a walk without a purge gives them, and one
+  // cycle either side.
+  task automatic directed_purged_install();
+    logic [63:0] va;
+    logic [63:0] leaf;
+    int completion;
+    int trial = 0;
+    int base;
+    int hold;
+    bit measured;
+    int offset;
+
+    $display("directed case purged_install");
+    directed_setup(32'h7FF);
+    l2_latency_min = 2;
+    l2_latency_max = 2;
+
+    va = directed_va(30, 5, 8'h6B, 12'h1F0);
+    leaf = map_page(PURGE_SWEEP_ASID, va, PURGE_SWEEP_FRAME, 8'h72);
+    response_cycle.delete();
+    clear_answers();
+    watch_answers = 1;
+    send(1, va, PURGE_SWEEP_ASID, STATUS_DONE, PURGE_SWEEP_FRAME, 8'h72, MISS_FLAGS, 0, 6);
+    wait_sync(2000);
+    watch_answers = 0;
+    if (!response_cycle.exists(leaf) || first_cycle[1][0] < 0) begin
+      fail("the walk of the purge sweep gave no leaf response or no answer");
+      return;
+    end
+    completion = int'(first_cycle[1][0] - response_cycle[leaf]);
+    $display("walk answered %0d cycles after its leaf response", completion);
+
+    // The close moves a cycle earlier against the leaf response for each cycle of leaf latency, so their sum is
+    // nearly constant. It drifts by a cycle now and then, as clk and pclk slide against each other, so each trial
+    // measures it again and a missed target is tried up to three more times.
+    offsets_seen.delete();
+    sweep_done = 0;
+    sweep_retry = 0;
+    hold = 2;
+    purge_sweep_trial(trial++, hold, measured, offset);
+    base = offset + hold;
+    for (int target = -1; measured && target <= completion + 1; target++) begin
+      for (int attempt = 0; measured && attempt < 4 && !offsets_seen.exists(target); attempt++) begin
+        hold = base - target;
+        if (hold < 1) begin
+          fail($sformatf("the purge comes too early to close the block %0d cycles after the leaf response", target));
+          return;
+        end
+        purge_sweep_trial(trial++, hold, measured, offset);
+        base = offset + hold;
+      end
+    end
+    events_armed = 0;
+
+    check_covered(-1, completion + 1);
+    if (sweep_done == 0 || sweep_retry == 0) begin
+      fail($sformatf("the purge sweep's walks answered done %0d times and retry %0d times, never crossing the completion",
+                     sweep_done, sweep_retry));
+    end
+  endtask
+
   // power-on
   localparam logic [11:0] POWER_ON_ASID = 12'h3C5;
   localparam logic [39:0] POWER_ON_TABLES = 40'h0B_5E00_0000;
@@ -1666,6 +1848,7 @@ module pickaxe_tb;
     end
     if (test_name == "purge") begin
       directed_purged_completion();
+      directed_purged_install();
     end
     if (test_name == "miss") begin
       directed_stray_responses();
