@@ -1453,6 +1453,148 @@ module pickaxe_tb;
     end
   endtask
 
+  // walks ended and not yet answered, by their leaf's address
+  bit watch_ends = 0;
+  int end_bound = 0;
+  int end_wait_max = 0;
+  int traffic_gaps = 0;
+  bit traffic_started = 0;
+  logic [63:0] page_of_leaf[logic [63:0]];
+  logic [63:0] leaf_of_page[logic [56:0]];
+  longint ended_at[logic [63:0]];
+  int ended_slot[logic [63:0]];
+  bit overdue[logic [63:0]];
+  logic [63:0] fetch_address[8];
+  logic [63:0] request_leaf[2][16];
+
+  function automatic void walk_answered(input int port, input logic [3:0] id);
+    logic [63:0] leaf;
+    int waited;
+    leaf = request_leaf[port][id];
+    if (ended_at.exists(leaf)) begin
+      waited = int'(longint'(cycle) - ended_at[leaf]);
+      if (waited > end_wait_max) begin
+        end_wait_max = waited;
+      end
+      if (waited > end_bound && !overdue.exists(leaf)) begin
+        fail($sformatf("walk of va %h in walk slot %0d answered %0d cycles after its leaf response, at most %0d allowed",
+                       page_of_leaf[leaf], ended_slot[leaf], waited, end_bound));
+      end
+      ended_at.delete(leaf);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (watch_ends && rst_n) begin
+      if (itlb_rsp_valid) begin
+        walk_answered(0, itlb_rsp_id);
+      end
+      if (dtlb_rsp_valid) begin
+        walk_answered(1, dtlb_rsp_id);
+      end
+      if (itlb_req_valid && itlb_req_ready) begin
+        request_leaf[0][itlb_req_id] = leaf_of_page[page_key(itlb_req_va, itlb_req_asid)];
+      end
+      if (dtlb_req_valid && dtlb_req_ready) begin
+        request_leaf[1][dtlb_req_id] = leaf_of_page[page_key(dtlb_req_va, dtlb_req_asid)];
+      end
+      if (l2_rsp_valid && page_of_leaf.exists(fetch_address[l2_rsp_id])) begin
+        ended_at[fetch_address[l2_rsp_id]] = longint'(cycle);
+        ended_slot[fetch_address[l2_rsp_id]] = int'(l2_rsp_id);
+      end
+      if (l2_req_valid && l2_req_ready) begin
+        fetch_address[l2_req_id] = l2_req_addr;
+      end
+      foreach (ended_at[leaf]) begin
+        if (longint'(cycle) - ended_at[leaf] > longint'(end_bound) && !overdue.exists(leaf)) begin
+          fail($sformatf("walk of va %h in walk slot %0d still unanswered %0d cycles after its leaf response, at most %0d allowed",
+                         page_of_leaf[leaf], ended_slot[leaf], longint'(cycle) - ended_at[leaf], end_bound));
+          overdue[leaf] = 1;
+        end
+      end
+      if (itlb_req_valid && dtlb_req_valid) begin
+        traffic_started = 1;
+      end else if (traffic_started && queue_i.size() > 2 && queue_d.size() > 2) begin
+        traffic_gaps++;
+      end
+    end
+  end
+
+  // Both ports valid in every cycle with misses to new pages of four 1 GB regions whose level-2 origins are in the
+  // walk cache, so each walk fetches its level-2 and level-1 entries, and the L2 answers every fetch in the cycle
+  // after its take. Walks then end faster than their completions can be installed.
+  // An ended walk waits for at most the completions of the other WALK_SLOTS - 1 slots. A completion holds the
+  // install unit for 7 cycles, since its slot follows its take by a cycle and its responses are loaded at edge 5
+  // of that slot, and a walk ends at most 5 cycles after its last entry is on l2_rsp, as a walk step does. Each
+  // walk therefore answers at most 5 + 7 x WALK_SLOTS cycles after its leaf response.
+  task automatic directed_fair_completion();
+    localparam int PAGES = 320;
+    localparam int WALK_STEP = 5;
+    localparam int COMPLETION = 7;
+    logic [11:0] asid;
+    logic [63:0] va;
+    logic [39:0] frame;
+    logic [63:0] leaf;
+    logic [31:0] read_data;
+    bit error;
+    int fetches;
+    longint start;
+
+    $display("directed case fair_completion");
+    directed_setup(32'h7FF);
+    apb_access(0, REGISTER_ID, 32'd0, read_data, error);
+    end_bound = WALK_STEP + COMPLETION * int'(read_data[3:0]);
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+    asid = 12'h15B;
+
+    // one walk in each region fills its walk-cache entry
+    for (int region = 0; region < 4; region++) begin
+      va = directed_va(40 + region, 0, 8'(region), 12'h100);
+      frame = 40'h2A_7000_0000 | 40'(region);
+      void'(map_page(asid, va, frame, 8'h39));
+      send(region % 2, va, asid, STATUS_DONE, frame, 8'h39, MISS_FLAGS, -1, 6);
+      wait_sync(2000);
+    end
+
+    page_of_leaf.delete();
+    leaf_of_page.delete();
+    ended_at.delete();
+    overdue.delete();
+    for (int k = 0; k < PAGES; k++) begin
+      va = directed_va(40 + k % 4, 1 + k / 256, 8'(k), 12'(k * 8));
+      frame = 40'h2A_8000_0000 | 40'(k);
+      leaf = map_page(asid, va, frame, 8'h39);
+      page_of_leaf[leaf] = va;
+      leaf_of_page[page_key(va, asid)] = leaf;
+    end
+    end_wait_max = 0;
+    traffic_gaps = 0;
+    traffic_started = 0;
+    fetches = l2_requests;
+    watch_ends = 1;
+    start = cycle;
+    for (int k = 0; k < PAGES; k++) begin
+      va = directed_va(40 + k % 4, 1 + k / 256, 8'(k), 12'(k * 8));
+      send(k % 2, va, asid, STATUS_DONE, 40'h2A_8000_0000 | 40'(k), 8'h39, 16'd0);
+    end
+    wait_sync(20000);
+    watch_ends = 0;
+    fetches = l2_requests - fetches;
+
+    $display("%0d walks in %0d cycles answered at most %0d cycles after their leaf responses, bound %0d", PAGES,
+             cycle - start, end_wait_max, end_bound);
+    if (traffic_gaps != 0) begin
+      fail($sformatf("%0d cycles of the traffic had a port's valid low", traffic_gaps));
+    end
+    if (fetches != 2 * PAGES) begin
+      fail($sformatf("%0d walks made %0d L2 fetches, two each were meant", PAGES, fetches));
+    end
+    if (ended_at.size() != 0) begin
+      fail($sformatf("%0d walks ended with no answer", ended_at.size()));
+    end
+  endtask
+
   // power-on
   localparam logic [11:0] POWER_ON_ASID = 12'h3C5;
   localparam logic [39:0] POWER_ON_TABLES = 40'h0B_5E00_0000;
@@ -1852,6 +1994,9 @@ module pickaxe_tb;
     end
     if (test_name == "miss") begin
       directed_stray_responses();
+    end
+    if (test_name == "collisions") begin
+      directed_fair_completion();
     end
 
     repeat (20) @(posedge clk);
