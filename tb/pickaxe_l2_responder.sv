@@ -170,7 +170,7 @@ module pickaxe_l2_responder
         pending[chosen] = 0;
         if (pending_address[chosen] == stray_trigger) begin
           stray_reference = longint'(cycle) + 1;
-          stray_id = 3'(chosen);
+          stray_id = 3'((stray_slot >= 0) ? stray_slot : chosen);
           stray_at = (stray_offset > 0) ? stray_reference + longint'(stray_offset) : -1;
           ready_low_from = stray_reference + 1;
           ready_low_to = stray_reference + longint'(ready_low_cycles);

@@ -1151,11 +1151,12 @@ module pickaxe_tb;
   localparam logic [11:0] STRAY_ASID = 12'h3D1;
   localparam logic [63:0] STRAY_LEAF = {12'd0, 40'h7E_31C5_A002, 2'd0, 8'hA5, 2'b11};
 
-  // One walk of a new region, with a stray response for its walk slot placed offset cycles after its directory
-  // entry's response in cycle r. Gives the cycles, counted from r, in which its level-5 fetch was first offered and
-  // taken. That fetch is answered 8 cycles after its take, so a fetch sent again for a stray meets it outstanding.
+  // One walk of a new region, with a stray response placed offset cycles after its directory entry's response in
+  // cycle r, for its own walk slot or for slot. Gives the cycles, counted from r, in which its level-5 fetch was first
+  // offered and taken. That fetch is answered 8 cycles after its take, so a fetch sent again for a stray meets it
+  // outstanding.
   task automatic stray_walk(input int trial, input int offset, input int held, input bit wrong_parity,
-                            output int offered, output int taken);
+                            output int offered, output int taken, input int slot = -1);
     logic [63:0] va;
     logic [63:0] directory;
     logic [63:0] level5;
@@ -1171,6 +1172,8 @@ module pickaxe_tb;
     level5 = {12'd0, memory[directory][51:12], va[56:48], 3'b000};
     if (offset == 0) begin
       what = $sformatf("stray trial %0d without a stray", trial);
+    end else if (slot >= 0) begin
+      what = $sformatf("stray trial %0d in cycle r + %0d for walk slot %0d", trial, offset, slot);
     end else if (wrong_parity) begin
       what = $sformatf("stray trial %0d in cycle r + %0d with wrong parity", trial, offset);
     end else begin
@@ -1184,6 +1187,7 @@ module pickaxe_tb;
     stray_reference = -1;
     stray_driven = -1;
     stray_offset = offset;
+    stray_slot = slot;
     stray_data = STRAY_LEAF;
     stray_wrong_parity = wrong_parity;
     ready_low_cycles = held;
@@ -1205,14 +1209,16 @@ module pickaxe_tb;
     expect_no_walk_errors(what);
   endtask
 
-  // L2 responses that no taken fetch explains are ignored. A first walk shows its level-5 fetch offered in cycle
-  // r + F. Strays in r + 1 to r + F - 1 come before that fetch is offered, and with l2_req_ready low from r + 1 to
-  // r + F + 6, strays in r + F to r + F + 6 meet it offered and not taken. Then come responses with ids of no walk
-  // slot and random data while the block is idle.
+  // L2 responses that no taken fetch explains are ignored. A first walk, in walk slot 0, shows its level-5 fetch
+  // offered in cycle r + F. Strays in r + 1 to r + F - 1 come before that fetch is offered, and with l2_req_ready
+  // low from r + 1 to r + F + 6, strays in r + F to r + F + 6 meet it offered and not taken. Strays for the other
+  // walk slots follow the take of that fetch, and responses with ids of no walk slot and random data come while
+  // the block is idle.
   task automatic directed_stray_responses();
     localparam int HELD = 6;
     int trial = 0;
     int first_offer;
+    int first_take;
     int offered;
     int taken;
     int slots;
@@ -1224,8 +1230,8 @@ module pickaxe_tb;
     l2_latency_min = 2;
     l2_latency_max = 2;
 
-    stray_walk(trial++, 0, 0, 0, first_offer, taken);
-    $display("level-5 fetch offered in cycle r + %0d", first_offer);
+    stray_walk(trial++, 0, 0, 0, first_offer, first_take);
+    $display("level-5 fetch offered in cycle r + %0d and taken in r + %0d", first_offer, first_take);
     if (first_offer < 2) begin
       fail($sformatf("the level-5 fetch was offered in cycle r + %0d, leaving no cycle for a stray before it",
                      first_offer));
@@ -1253,10 +1259,18 @@ module pickaxe_tb;
       end
     end
 
-    // ids of no walk slot
-    clear_walk_errors();
+    // idle walk slots, in the cycle after slot 0's fetch is taken
     apb_access(0, REGISTER_ID, 32'd0, read_data, error);
     slots = int'(read_data[3:0]);
+    for (int slot = 1; slot < slots; slot++) begin
+      stray_walk(trial++, first_take + 1, 0, 0, offered, taken, slot);
+      if (taken != first_take) begin
+        fail($sformatf("level-5 fetch taken in r + %0d, the first walk's in r + %0d", taken, first_take));
+      end
+    end
+
+    // ids of no walk slot
+    clear_walk_errors();
     for (int id = slots; id < 8; id++) begin
       repeat (4) begin
         spurious_data = {$urandom, $urandom};

@@ -188,10 +188,12 @@ package pickaxe_tb_pkg;
   longint offer_cycle[logic [63:0]];
   longint take_cycle[logic [63:0]];
 
-  // A directed stray goes on l2_rsp stray_offset cycles after the response to stray_trigger, with that response's id,
-  // and l2_req_ready is low from the cycle after that response for ready_low_cycles cycles.
+  // A directed stray goes on l2_rsp stray_offset cycles after the response to stray_trigger, with that response's id
+  // unless stray_slot names another, and l2_req_ready is low from the cycle after that response for ready_low_cycles
+  // cycles.
   logic [63:0] stray_trigger = '1;
   int stray_offset = 0;
+  int stray_slot = -1;
   logic [63:0] stray_data = '0;
   bit stray_wrong_parity = 0;
   int ready_low_cycles = 0;
