@@ -91,6 +91,7 @@ module pickaxe_walker
   logic [WALK_SLOTS-1:0][11:0]  slot_asid;
   logic [WALK_SLOTS-1:0][1:0]   slot_asid_par;
 
+  logic        matched;
   logic        entry_valid;
   logic [2:0]  entry_id;
   logic [63:0] entry_data;
@@ -208,7 +209,17 @@ module pickaxe_walker
   logic                 outgoing_purged;
   logic                 sent;
 
-  // entry register at the pins
+  // response match at the pins
+  always_comb begin
+    matched = 1'b0;
+    for (int k = 0; k < WALK_SLOTS; k++) begin
+      if (l2_rsp_id == 3'(k) && slot_outstanding[k]) begin
+        matched = 1'b1;
+      end
+    end
+  end
+
+  // The match gates only the valid. The other fields load on every edge to keep the pin paths short.
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= 1'b0;
@@ -217,7 +228,7 @@ module pickaxe_walker
       entry_par <= '0;
       entry_err <= 1'b0;
     end else begin
-      entry_valid <= l2_rsp_valid;
+      entry_valid <= l2_rsp_valid && matched;
       entry_id <= l2_rsp_id;
       entry_data <= l2_rsp_data;
       entry_par <= l2_rsp_data_par;
@@ -225,16 +236,7 @@ module pickaxe_walker
     end
   end
 
-  // response match
-  always_comb begin
-    accepted = 1'b0;
-    for (int k = 0; k < WALK_SLOTS; k++) begin
-      if (entry_valid && entry_id == 3'(k) && slot_outstanding[k]) begin
-        accepted = 1'b1;
-      end
-    end
-  end
-
+  assign accepted = entry_valid;
   assign response_taken = accepted;
 
   // launch arbitration, lowest slot first
@@ -582,6 +584,7 @@ module pickaxe_walker
     logic        cached;
     logic        launched;
     logic        answered;
+    logic        taken;
     logic        applied;
     logic        departing;
     logic        released;
@@ -609,7 +612,8 @@ module pickaxe_walker
     assign granted = lookup_grant && lookup_slot == SLOT_BITS'(k);
     assign cached = cache_valid && cache_slot == SLOT_BITS'(k);
     assign launched = launch_go && launch_slot == SLOT_BITS'(k);
-    assign answered = entry_valid && entry_id == 3'(k) && outstanding;
+    assign answered = l2_rsp_valid && l2_rsp_id == 3'(k) && outstanding;
+    assign taken = request_valid && l2_req_ready && request_slot == SLOT_BITS'(k);
     assign applied = summed_valid && summed_slot == SLOT_BITS'(k);
     assign departing = outgoing_valid && outgoing_slot == SLOT_BITS'(k);
     assign released = done_ready && done_valid && done_slot == SLOT_BITS'(k);
@@ -624,7 +628,7 @@ module pickaxe_walker
 
     pickaxe_clock_gate u_progress_gate (
       .clk         (clk),
-      .enable      (reset || start || walk_purge || granted || cached || launched || answered || applied || departing || released),
+      .enable      (reset || start || walk_purge || granted || cached || launched || answered || taken || applied || departing || released),
       .test_enable (test_enable),
       .gated_clk   (progress_clock)
     );
@@ -685,8 +689,13 @@ module pickaxe_walker
           launch <= 1'b0;
         end
 
+        // a fetch is outstanding from the cycle after the L2 controller takes it
         if (answered) begin
           outstanding <= 1'b0;
+        end
+
+        if (taken) begin
+          outstanding <= 1'b1;
         end
 
         // the result fields load without waiting for the checks, and the completion masks them
@@ -713,7 +722,6 @@ module pickaxe_walker
 
         // a step that finds the request register busy, or its walk purged, is launched again
         if (departing) begin
-          outstanding <= sent;
           launch <= !sent;
         end
 
