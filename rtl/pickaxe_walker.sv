@@ -204,6 +204,10 @@ module pickaxe_walker
   logic                 request_free;
   logic                 finished_any;
   logic [SLOT_BITS-1:0] finished_slot;
+  logic                 above_any;
+  logic [SLOT_BITS-1:0] above_slot;
+  logic [SLOT_BITS-1:0] lowest_slot;
+  logic [SLOT_BITS-1:0] released_slot;
   logic                 done_hold;
   logic [SLOT_BITS-1:0] held_slot;
   logic                 outgoing_purged;
@@ -544,19 +548,36 @@ module pickaxe_walker
   assign lookup_vpn = slot_vpn[lookup_slot];
   assign lookup_asid = slot_asid[lookup_slot];
 
-  // finished walks, lowest slot first
+  // finished walks, round robin after the slot released last
   always_comb begin
     finished_any = 1'b0;
-    finished_slot = '0;
+    lowest_slot = '0;
+    above_any = 1'b0;
+    above_slot = '0;
     for (int k = WALK_SLOTS - 1; k >= 0; k--) begin
       if (slot_finished[k]) begin
         finished_any = 1'b1;
-        finished_slot = SLOT_BITS'(k);
+        lowest_slot = SLOT_BITS'(k);
+      end
+      if (slot_finished[k] && SLOT_BITS'(k) > released_slot) begin
+        above_any = 1'b1;
+        above_slot = SLOT_BITS'(k);
       end
     end
   end
 
-  // an offered completion stays on the port until it is taken, even if a lower slot finishes
+  assign finished_slot = above_any ? above_slot : lowest_slot;
+
+  // the reset value puts slot 0 first
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      released_slot <= SLOT_BITS'(WALK_SLOTS - 1);
+    end else if (done_valid && done_ready) begin
+      released_slot <= done_slot;
+    end
+  end
+
+  // an offered completion stays on the port until it is taken, even if a slot ahead of it finishes
   always_ff @(posedge clk) begin
     if (reset) begin
       done_hold <= 1'b0;
