@@ -212,6 +212,8 @@ module pickaxe_walker
   logic [SLOT_BITS-1:0] held_slot;
   logic                 outgoing_purged;
   logic                 sent;
+  logic                 fetch_taken;
+  logic [SLOT_BITS-1:0] taken_slot;
 
   // response match at the pins
   always_comb begin
@@ -533,6 +535,17 @@ module pickaxe_walker
     end
   end
 
+  // the take, registered so that the slot gates see no pin
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_taken <= 1'b0;
+      taken_slot <= '0;
+    end else begin
+      fetch_taken <= request_valid && l2_req_ready;
+      taken_slot <= request_slot;
+    end
+  end
+
   // walk-cache lookup, lowest slot first
   always_comb begin
     lookup_valid = 1'b0;
@@ -633,8 +646,8 @@ module pickaxe_walker
     assign granted = lookup_grant && lookup_slot == SLOT_BITS'(k);
     assign cached = cache_valid && cache_slot == SLOT_BITS'(k);
     assign launched = launch_go && launch_slot == SLOT_BITS'(k);
-    assign answered = l2_rsp_valid && l2_rsp_id == 3'(k) && outstanding;
-    assign taken = request_valid && l2_req_ready && request_slot == SLOT_BITS'(k);
+    assign answered = entry_valid && entry_id == 3'(k);
+    assign taken = fetch_taken && taken_slot == SLOT_BITS'(k);
     assign applied = summed_valid && summed_slot == SLOT_BITS'(k);
     assign departing = outgoing_valid && outgoing_slot == SLOT_BITS'(k);
     assign released = done_ready && done_valid && done_slot == SLOT_BITS'(k);
@@ -710,7 +723,6 @@ module pickaxe_walker
           launch <= 1'b0;
         end
 
-        // a fetch is outstanding from the cycle after the L2 controller takes it
         if (answered) begin
           outstanding <= 1'b0;
         end
@@ -755,7 +767,9 @@ module pickaxe_walker
     assign slot_purged[k] = purged;
     assign slot_lookup[k] = lookup;
     assign slot_launch[k] = launch;
-    assign slot_outstanding[k] = outstanding;
+    // The flag changes a cycle after the take and after the response, so the match at the pins
+    // corrects it with both registered events. A fetch is outstanding from the cycle after its take.
+    assign slot_outstanding[k] = (outstanding && !answered) || taken;
     assign slot_finished[k] = finished;
     assign slot_repeated[k] = repeated;
     assign slot_restarts[k] = restarts;
