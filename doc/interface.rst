@@ -638,7 +638,11 @@ Install
 ~~~~~~~
 
 Walks end in any order. The completions are installed one at a time, each in
-a slot it reserves, and only while the block is open. In that slot, if the
+a slot it reserves, and only while the block is open. While ended walks wait
+and the block stays open, the install unit takes one every seven cycles. It
+takes them in turn by walk slot, starting after the slot taken last, so an
+ended walk waits for at most the completions of the other ``WALK_SLOTS`` - 1
+slots. In that slot, if the
 walk ended done and is not purged, one way of the page's set is written. The
 victim is the lowest way marked uncorrectable in the entry, else the lowest
 way marked invalid, else the way named by a 3-bit round-robin counter. The
@@ -675,7 +679,9 @@ A hint transfers (vpn, pages, asid) when ``hint_req_valid`` and
 pages from vpn upward. A hint is in progress from its transfer until its
 final result has been taken. ``hint_req_ready`` rises in cycle f + 2 when
 the final result is taken in cycle f, if the block is open, and it is low
-while ``rst_n`` is low.
+while ``rst_n`` is low. With no hint in progress, ``hint_req_ready`` follows
+the block's open state one cycle later, as the L1 ports' ready outputs do, so
+it falls in the same cycle as theirs when a purge closes the block.
 
 The pages are looked up one at a time in slots that no L1 port uses. A hint
 page takes a slot only when the slot was granted to a port whose valid is low
@@ -722,7 +728,8 @@ Each walk slot has at most one fetch outstanding, with ``l2_req_id`` equal to
 the slot number. A fetch is offered with ``l2_req_valid`` and stays on the
 pins, valid high and unchanged, until ``l2_req_ready`` is high. The L2
 controller answers every fetch it took exactly once, by id and in any order.
-The block ignores a response whose id has no fetch outstanding. A purged walk
+A fetch is outstanding from the cycle after it is taken until its response is
+on the pins. The block ignores a response whose id has no fetch outstanding. A purged walk
 sends no new fetch, but a fetch already offered stays on the pins until it is
 taken, and its response is awaited.
 
@@ -1288,9 +1295,11 @@ during an initialization is accepted when the block opens. From acceptance:
   including one in stage 4 in the cycle of acceptance, answer retry and start
   no walk,
 * every walk in flight is purged, also one started in the cycle of
-  acceptance, sends no further fetch, waits for its outstanding fetch, fills
-  nothing and installs nothing, and its requesters are answered retry when
-  its completion slot runs, which can be after initialization ends,
+  acceptance, sends no further fetch, waits for a fetch it has offered or has
+  outstanding, fills nothing and installs nothing, and its requesters are
+  answered retry when its completion slot runs, which can be after
+  initialization ends. A walk whose completion slot entered the pipeline
+  before acceptance is not purged, installs its page and answers its outcome,
 * the core loads the directory base that came with the purge request,
 * initialization of all 18 arrays starts once nothing is left in the lookup
   pipeline and no install is reserved.

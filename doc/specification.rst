@@ -214,9 +214,12 @@ initialization ends. When it takes a completion it marks the entry completing,
 encodes the tag and data codewords into its codeword registers and reserves
 the next slot. The SRAM write data comes straight from those registers, which
 are cleared when initialization starts, so the request register carries only
-the address and the per-way select and write. The unit is free again once its
-slot has entered the request register, so at most every second slot is an
-install.
+the address and the per-way select and write. Whether the slot runs as purged
+is decided once, in the cycle it enters the request register, where a purge
+accepted in that same cycle counts. The unit keeps that decision with the
+completion's status until stage 5, so the write and the answer follow the
+same decision. The unit is free again once its slot has passed stage 5, so at
+most one slot in seven is an install.
 
 The victim is chosen at edge 1 of the install slot from the entry's vectors at
 that edge, by the rule of the interface specification, section Install, and
@@ -268,8 +271,9 @@ The translate unit and the walk unit meet on these signals, all on ``clk``.
    * - ``walk_start_asid_par``
      - Parity of asid[4:0] in bit 0 and of asid[11:5] in bit 1.
    * - ``done_valid``, ``done_ready``
-     - End of a walk. The walk unit offers its lowest finished slot and holds
-       it until ``done_ready``.
+     - End of a walk. The walk unit offers its finished slots in turn,
+       starting after the slot taken last, and holds the offered one until
+       ``done_ready``.
    * - ``done_slot``, ``done_status``
      - Slot and status (done, fault, error or retry) of the walk that ended.
    * - ``done_frame``, ``done_frame_par``, ``done_attr``, ``done_attr_par``
@@ -290,8 +294,9 @@ Otherwise the walk table holds that slot purged while the walk unit does not,
 and the walk goes on fetching and fills the walk cache with entries read
 around the purge. A purged walk sends no further fetch. A fetch already in the
 request register stays on the pins until the L2 takes it, and the walk ends
-with retry when that fetch's response arrives, or at once when no fetch is
-outstanding. A walk-cache fill or a new fetch that falls on the edge of
+with retry when that fetch's response arrives, or at once when it has no fetch
+on the pins or outstanding. Its slot stays busy until then, so no new walk
+takes the slot while a response for it is still due. A walk-cache fill or a new fetch that falls on the edge of
 ``walk_purge`` is suppressed.
 
 Walk unit
@@ -370,8 +375,9 @@ A walk step runs from an entry arriving on ``l2_rsp`` to the next fetch on
    * - edge
      - work before the edge
    * - 0
-     - Entry register. One step enters per cycle, an arriving L2 response
-       ahead of the lowest slot waiting to launch a fetch.
+     - Entry register. One step enters per cycle, an L2 response that
+       matches an outstanding fetch at the pins ahead of the lowest slot
+       waiting to launch a fetch. Any other response is not taken.
    * - 1
      - Data parity check, entry decode, next index with its predicted parity.
    * - 2
@@ -419,7 +425,8 @@ has acted until control has cleared the armed bit.
 
 An APB purge closes the ports until initialization ends. From the moment the
 core accepts it, a miss starts no walk, and walks in flight install nothing in
-the TLB or the walk cache and answer retry. The directory base is taken from
+the TLB or the walk cache and answer retry, but for a completion that had
+entered the pipeline before acceptance, which installs and answers. The directory base is taken from
 the APB registers only at a purge or a core reset, while the ports are closed,
 so no walk sees half of a new base.
 
@@ -679,7 +686,8 @@ selected by name, which together take less than 40 seconds.
    * - ``test=miss``
      - Walks of every shape, with and without a walk-cache hit, 1 GB and
        2 MB leaves, every fault, L2 responses out of order and with
-       ``l2_req_ready`` low, all walk slots busy, victim choice.
+       ``l2_req_ready`` low, all walk slots busy, victim choice, and the
+       directed case ``stray_responses``.
    * - ``test=hint``
      - Regions that hit throughout, a miss in mid-region, a region counting
        past VA bit 56, ``hint_rsp_ready`` held low, hints beside L1 traffic.
@@ -704,14 +712,15 @@ selected by name, which together take less than 40 seconds.
    * - ``test=purge``
      - Purges with walks in flight and lookups in the pipeline, a page table
        changed before the purge, a new directory base taking effect, STATUS
-       during and after, and the directed case ``purged_completion``.
+       during and after, and the directed cases ``purged_completion`` and
+       ``purged_install``.
    * - ``test=apb``
      - Every register, field, access type and reset value, unmapped offsets,
        wait states on core registers, sensor control and the ``pm_`` port.
    * - ``test=collisions``
      - Each row of the interface specification's table of meeting requests,
        among them three same-page misses from one port with one from the
-       other.
+       other, and the directed case ``fair_completion``.
    * - ``test=random``
      - Constrained random traffic on all ports against the reference model,
        with random L2 latency and order.
@@ -736,7 +745,7 @@ result wherever the two inputs differ, so only the second and third forms
 show an unknown that reaches a decision.
 
 Each run replays a stream of commands that the reference model generates.
-Three directed cases need port timing or array words that a stream cannot
+Six directed cases need port timing or array words that a stream cannot
 express, so the bench runs them itself after the stream of their run. Each
 builds its own page tables under its own directory base and starts from a
 core reset, and each checks from the ports that it reached the state it is
@@ -775,6 +784,27 @@ written for.
   waited for the install unit with its frame. The case fails unless some
   trial had such a walk, seen as a leaf on the pins at least 8 cycles before
   the ports closed and a first answer after they reopened.
+* ``purged_install`` (``test=purge``). A D-port miss walks while the I port
+  looks up the same page in every cycle, and a purge is swept so that the
+  block closes in every cycle from one before the leaf response to one after
+  the walk's answer. The close is read from the fall of ``hint_req_ready``.
+  A walk that answers retry must have let no lookup hit its page before the
+  ports reopen, and the sweep must see both done and retry answers.
+* ``stray_responses`` (``test=miss``). A first walk measures the cycle of
+  its level-5 fetch after the directory response in cycle r. The walk is
+  then repeated with a response for its slot in each cycle from r + 1 to the
+  cycle before the fetch is offered, and, with ``l2_req_ready`` low from
+  r + 1 to r + 11, in each cycle in which the fetch waits on the pins, each
+  with good and with wrong data parity. Responses for the idle slots and for
+  ids 6 and 7 follow. Every walk must answer from its real entries with six
+  fetches, no two fetches of one id may be outstanding, and ERROR_LOG,
+  L2_ERROR_COUNT and MISMATCH_COUNT must stay zero.
+* ``fair_completion`` (``test=collisions``). After four walks fill the walk
+  cache for four 1 GB regions, both ports miss on 320 new pages of those
+  regions in every cycle with an L2 latency of one cycle, so every walk
+  makes two fetches. Every walk must answer within 5 + 7 x ``WALK_SLOTS``
+  cycles of its leaf response, one walk step and one completion for each
+  walk slot.
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
 Two of them act only on a data word that holds an odd number of inverted
