@@ -57,12 +57,16 @@ Besides the properties of the walk message model, this model checks that no
 page is held twice in a set, that an install never evicts a valid way while
 the set has an invalid one, that at most one hint page is in flight and hint
 results come in ascending order, and that no lookup or hint page entering
-after a purge is answered from a translation older than the purge. Progress
-is checked by invariants that hold in every state: each accepted request is in
-the pipeline or recorded in a walk, each busy entry has a walk, a reported
-completion or an install slot behind it, each finished walk has an entry to
-install, and a started initialization has its write slot granted or in the
-pipeline.
+after a purge is answered from a translation older than the purge. A
+completion slot that entered the pipeline before a purge's acceptance may
+still answer done with a translation from before the purge. The model checks
+that such a slot writes its page and answers its walk's outcome, that one
+entering at or after acceptance writes nothing and answers retry, and that a
+written page is never answered retry. Progress is checked by invariants that
+hold in every state: each accepted request is in the pipeline or recorded in a
+walk, each busy entry has a walk, a reported completion or an install slot
+behind it, each finished walk has an entry to install, and a started
+initialization has its write slot granted or in the pipeline.
 
 Sizes and results
 -----------------
@@ -141,6 +145,9 @@ which the miss handler's RTL must follow.
 * The victim is chosen at edge 1 of the install slot from the entry's vectors
   at that edge. The requesters are read at edge 5, so a request attached in
   the cycle the completion is taken is answered in that install slot.
+* A completion slot runs as purged if its walk is purged in the cycle the slot
+  spends in the request register or a purge is accepted in that cycle. Its
+  write at edge 1 and its answers at edge 5 both follow that one decision.
 * The first grant after initialization ends is registered in the first open
   cycle and used in the next.
 * A purge command that arrives while the block is initializing is accepted

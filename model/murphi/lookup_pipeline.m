@@ -45,6 +45,8 @@ type
     uncorrectable_ways: ways_t;
     status: status_t;
     walk: walk_t;
+    purged: boolean;
+    wrote: boolean;
     late: boolean;
   end;
 
@@ -329,16 +331,22 @@ begin
     case install:
       alias entry: old.table[slot.walk] do
         assert entry.busy & entry.completing "install slot for an entry that is not completing";
+        if slot.purged then
+          status := retry;
+        else
+          status := slot.status;
+        end;
+        assert !(slot.wrote & status = retry) "written page answered retry";
+        if slot.late then
+          assert !slot.wrote & status = retry "completion entering after a purge writes or answers other than retry";
+        else
+          assert (slot.wrote = (slot.status = done)) & status = slot.status "completion entering before a purge does not write and answer its walk's outcome";
+        end;
         for p: port_t do
           if entry.requester[p].present then
             assert old.outstanding[p][entry.requester[p].id].busy "walk answers a request that is not outstanding";
             assert old.outstanding[p][entry.requester[p].id].page = entry.page "walk answers a request of another page";
-            if entry.purged then
-              respond(p, entry.requester[p].id, retry, entry.page);
-            else
-              assert !(slot.status = done & entry.stale) "done response for a walk older than the purge";
-              respond(p, entry.requester[p].id, slot.status, entry.page);
-            end;
+            respond(p, entry.requester[p].id, status, entry.page);
           end;
         end;
       end;
@@ -453,8 +461,14 @@ begin
     case install:
       installing := slot.walk;
       alias entry: old.table[slot.walk] do
-        if slot.status = done & !entry.purged then
-          assert !entry.stale "install writes a translation fetched before the purge";
+        -- The slot runs as purged if its walk is purged as it enters the
+        -- pipeline or a purge is accepted in that cycle, and both the write
+        -- and the answer at edge 5 follow that one decision. Late says the
+        -- same from the ghost stale mark, for the checks at edge 5.
+        slot.purged := entry.purged | accept;
+        slot.late := entry.stale | accept;
+        slot.wrote := false;
+        if slot.status = done & !slot.purged then
           full := true;
           for w: way_t do
             if !entry.valid_ways[w] | entry.uncorrectable_ways[w] then
@@ -488,6 +502,7 @@ begin
           s.tlb[victim].page := entry.page;
           s.tlb[victim].uncorrectable := flip;
           s.tlb[victim].stale := entry.stale;
+          slot.wrote := true;
           written := true;
           written_way := victim;
         end;
