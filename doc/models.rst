@@ -62,11 +62,13 @@ completion slot that entered the pipeline before a purge's acceptance may
 still answer done with a translation from before the purge. The model checks
 that such a slot writes its page and answers its walk's outcome, that one
 entering at or after acceptance writes nothing and answers retry, and that a
-written page is never answered retry. Progress is checked by invariants that
-hold in every state: each accepted request is in the pipeline or recorded in a
-walk, each busy entry has a walk, a reported completion or an install slot
-behind it, each finished walk has an entry to install, and a started
-initialization has its write slot granted or in the pipeline.
+written page is never answered retry. It also checks that an ended walk waits
+for at most the completions of the other ``WALK_SLOTS`` - 1 walk slots before
+the install unit takes its own. Progress is checked by invariants that hold in
+every state: each accepted request is in the pipeline or recorded in a walk,
+each busy entry has a walk, a reported completion or an install slot behind
+it, each finished walk has an entry to install, and a started initialization
+has its write slot granted or in the pipeline.
 
 Sizes and results
 -----------------
@@ -124,6 +126,12 @@ that nothing waits on a missing event, but they do not prove that the hint
 unit is given a slot, which happens only when a granted port leaves its slot
 unused.
 
+In the pipeline model the install unit is free again two cycles after it takes
+a completion, sooner than any walk slot can end again. An ended walk there
+waits for at most one other completion whatever order the finished walks are
+taken in, so its wait bound does not tell round robin from the lowest slot
+first.
+
 The pipeline model treats every walk outcome other than done like a purged
 walk (no write, one response per requester), since the pipeline handles fault,
 error and retry alike. Parity checkers, single-bit errors, faults from the
@@ -141,7 +149,8 @@ which the miss handler's RTL must follow.
 * The install unit takes a completion only while the block is open, so a
   completion waits from purge acceptance until initialization ends. It is
   free again once its slot has entered the request register, so at most every
-  second slot is an install.
+  second slot is an install. It takes the finished walks round robin,
+  starting after the walk slot it took last.
 * The victim is chosen at edge 1 of the install slot from the entry's vectors
   at that edge. The requesters are read at edge 5, so a request attached in
   the cycle the completion is taken is answered in that install slot.

@@ -71,6 +71,7 @@ type
     status: status_t;
     purged: boolean;
     start_pending: boolean;
+    passed: 0..WALK_SLOTS-1;
   end;
 
   installer_r: record
@@ -109,6 +110,7 @@ type
     table: array [walk_t] of entry_r;
     walker: array [walk_t] of walker_r;
     installer: installer_r;
+    last_taken: walk_t;
     pins: array [port_t] of pins_r;
     outstanding: array [port_t] of array [id_t] of request_r;
     hint: hint_r;
@@ -230,6 +232,7 @@ begin
   end;
   undefine s.installer;
   s.installer.busy := false;
+  s.last_taken := WALK_SLOTS - 1;
   for p: port_t do
     undefine s.pins[p];
     s.pins[p].waiting := false;
@@ -284,6 +287,7 @@ var
   accept: boolean;
   take: boolean;
   taken: walk_t;
+  j: walk_t;
   drained: boolean;
   hint_wants: boolean;
   granted: port_t;
@@ -582,6 +586,7 @@ begin
   if finish > 0 then
     k := finish - 1;
     s.walker[k].state := walker_reporting;
+    s.walker[k].passed := 0;
     if old.walker[k].purged then
       s.walker[k].status := retry;
     else
@@ -589,10 +594,11 @@ begin
     end;
   end;
 
-  -- install unit takes one completion
+  -- install unit takes one completion, round robin after the last taken
   take := false;
   if !old.installer.busy & open & !accept then
-    for j: walk_t do
+    for n := 1 to WALK_SLOTS do
+      j := (old.last_taken + n) % WALK_SLOTS;
       if !take & old.walker[j].state = walker_reporting then
         take := true;
         taken := j;
@@ -601,6 +607,13 @@ begin
   end;
   if take then
     assert old.table[taken].busy & !old.table[taken].completing "completion for an entry that is not walking";
+    for n: walk_t do
+      if n != taken & old.walker[n].state = walker_reporting then
+        assert old.walker[n].passed < WALK_SLOTS - 1 "ended walk waits past the completions of the other slots";
+        s.walker[n].passed := old.walker[n].passed + 1;
+      end;
+    end;
+    s.last_taken := taken;
     s.table[taken].completing := true;
     s.installer.busy := true;
     s.installer.walk := taken;
