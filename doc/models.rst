@@ -15,25 +15,31 @@ Walk message model
 
 ``model/murphi/walk_messages.m`` has two L1 ports, two pages in one set, two
 walk slots, one walk-cache entry for the 1 GB region of both pages, and an L2
-that answers each request in any order with a table entry, a leaf, an absent
-entry or bad data. A lookup and an install are single events here, since their
-timing is the other model's subject. A walk is folded into three fetches
-(directory, levels 5 to 3, levels 2 and 1). The level-3 fetch fills the walk
-cache, and a walk-cache hit skips to the last fetch. Every good response may
-also carry a residue, address-parity or lockstep mismatch.
+controller that takes each fetch at some time after it is offered and answers
+each fetch it took once, in any order, with a table entry, a leaf, an absent
+entry or bad data. A response whose id has no fetch taken by the L2 controller
+can arrive at any time, with the id of a walk slot or with an id of no walk
+slot, and carries a table entry. A lookup and an install are single events
+here, since their timing is the other model's subject. A walk is folded into
+three fetches (directory, levels 5 to 3, levels 2 and 1). The level-3 fetch
+fills the walk cache, and a walk-cache hit skips to the last fetch. Every good
+response may also carry a residue, address-parity or lockstep mismatch.
 
 Walk starts and the walk-cache initialization reach the walk unit in the
 order the miss handler sent them. A message that the receiving state does not
 expect stops the check, for example a walk start for a busy slot, an L2
 response for a slot with no request, or a completion for a free entry.
 
-The model checks that every accepted request is answered exactly once with
-its own page, that each walk holds at most one L2 request, that a walk repeats
-a failed fetch once and restarts at most twice, that the walk table and the
-walk unit agree on which walks are purged, and that nothing fetched before a
-purge reaches the TLB, the walk cache or a done response. Its liveness
-property requires that from every state a state is reachable in which no
-request is outstanding.
+The model checks that every accepted request is answered exactly once with its
+own page, that each walk holds at most one L2 request, that a walk repeats a
+failed fetch once and restarts at most twice, that the walk table and the walk
+unit agree on which walks are purged, and that nothing fetched before a purge
+reaches the TLB, the walk cache or a done response. On the L2 port it checks
+that the walk unit takes a response as an answer only for a fetch that the L2
+controller took, that the L2 controller never holds two fetches with one id,
+and that a walk slot stays busy while its fetch is offered or outstanding,
+purged or not. Its liveness property requires that from every state a state is
+reachable in which no request is outstanding.
 
 Lookup pipeline model
 ---------------------
@@ -168,6 +174,9 @@ which the miss handler's RTL must follow.
 * The repeat of a failed fetch is allowed once per fetch. A restart begins a
   new set of fetches with their own repeats, and at most two restarts are
   allowed per walk.
+* A fetch is outstanding from the cycle after the L2 controller takes it until
+  its response arrives. A response in any other cycle, or with an id of no
+  walk slot, is ignored.
 * A purged walk ends when its outstanding response arrives, whatever that
   response holds, and its status is retry. A purged walk with no request
   outstanding ends at once.

@@ -11,6 +11,7 @@ const
 type
   page_t: 0..PAGES-1;
   walk_t: 0..WALK_SLOTS-1;
+  response_id_t: 0..WALK_SLOTS;
   id_t: 0..IDS-1;
   port_t: enum { iport, dport };
   status_t: enum { done, fault, error_status, retry };
@@ -81,6 +82,8 @@ var
   walk: array [walk_t] of walk_r;
   cache: translation_r;
   l2_request: array [walk_t] of fetch_r;
+  fetch_outstanding: array [walk_t] of boolean;
+  l2_taken: array [walk_t] of fetch_r;
   l2_response: array [walk_t] of answer_r;
   purge_request: boolean;
   purging: boolean;
@@ -109,7 +112,7 @@ end;
 
 procedure fetch(k: walk_t);
 begin
-  assert !l2_request[k].present & !l2_response[k].present "second outstanding L2 request of a walk slot";
+  assert !l2_request[k].present & !fetch_outstanding[k] & !l2_response[k].present "second outstanding L2 request of a walk slot";
   l2_request[k].present := true;
   l2_request[k].page := walk[k].page;
   walk[k].state := walk_fetching;
@@ -161,6 +164,9 @@ begin
     walk[k].state := walk_idle;
     undefine l2_request[k];
     l2_request[k].present := false;
+    fetch_outstanding[k] := false;
+    undefine l2_taken[k];
+    l2_taken[k].present := false;
     undefine l2_response[k];
     l2_response[k].present := false;
   end;
@@ -280,19 +286,72 @@ begin
   end;
 end;
 
--- The L2 answers one request, in any order, with good data or bad data. A
--- data parity error and l2_rsp_err take the same path and are one value here.
-ruleset k: walk_t; data: data_t do
-rule "L2 response"
-  l2_request[k].present & !l2_response[k].present
+-- The walk unit takes a response as the answer only while its slot has a
+-- fetch outstanding, from the take until the response, and ignores any other.
+-- l2_taken is the L2 controller's record of the fetches it took, kept apart
+-- from the walk unit's own flag so that the two can be compared.
+procedure receive(id: response_id_t; page: page_t; data: data_t);
+begin
+  if id < WALK_SLOTS then
+    if fetch_outstanding[id] then
+      assert l2_taken[id].present "L2 response with no fetch outstanding taken as the answer";
+      fetch_outstanding[id] := false;
+      l2_response[id].present := true;
+      l2_response[id].page := page;
+      l2_response[id].data := data;
+      l2_response[id].stale := false;
+    end;
+  end;
+end;
+
+function taken_by_l2(id: response_id_t): boolean;
+begin
+  if id < WALK_SLOTS then
+    return l2_taken[id].present;
+  end;
+  return false;
+end;
+
+ruleset k: walk_t do
+rule "L2 takes a fetch"
+  l2_request[k].present
 ==>
 begin
-  l2_response[k].present := true;
-  l2_response[k].page := l2_request[k].page;
-  l2_response[k].data := data;
-  l2_response[k].stale := false;
+  assert !l2_taken[k].present "two fetches with one id outstanding";
+  l2_taken[k] := l2_request[k];
+  fetch_outstanding[k] := true;
   undefine l2_request[k];
   l2_request[k].present := false;
+end;
+end;
+
+-- The L2 answers each fetch it took once, in any order, with good data or bad
+-- data. A data parity error and l2_rsp_err take the same path and are one
+-- value here.
+ruleset k: walk_t; data: data_t do
+rule "L2 response"
+  l2_taken[k].present
+==>
+var
+  page: page_t;
+begin
+  page := l2_taken[k].page;
+  receive(k, page, data);
+  undefine l2_taken[k];
+  l2_taken[k].present := false;
+end;
+end;
+
+-- A response whose id has no fetch outstanding at the L2: before the fetch is
+-- offered, while it waits on the pins, after its walk or with an id of no
+-- walk slot. It carries a table entry, which would let a walk go on if it
+-- were taken.
+ruleset id: response_id_t do
+rule "stray L2 response"
+  !taken_by_l2(id)
+==>
+begin
+  receive(id, 0, table_entry);
 end;
 end;
 
@@ -484,6 +543,12 @@ invariant "accepted request lost"
 invariant "walk table and walk unit disagree on purge"
   forall k: walk_t do
     walk[k].state != walk_idle -> walk[k].purged = table[k].purged
+  end;
+
+invariant "walk slot free with a fetch offered or outstanding"
+  forall k: walk_t do
+    l2_request[k].present | fetch_outstanding[k] | l2_taken[k].present | l2_response[k].present
+      -> walk[k].state = walk_fetching & table[k].busy
   end;
 
 invariant "restarts or repeats past their limit"
