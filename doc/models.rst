@@ -34,12 +34,14 @@ The model checks that every accepted request is answered exactly once with its
 own page, that each walk holds at most one L2 request, that a walk repeats a
 failed fetch once and restarts at most twice, that the walk table and the walk
 unit agree on which walks are purged, and that nothing fetched before a purge
-reaches the TLB, the walk cache or a done response. On the L2 port it checks
-that the walk unit takes a response as an answer only for a fetch that the L2
-controller took, that the L2 controller never holds two fetches with one id,
-and that a walk slot stays busy while its fetch is offered or outstanding,
-purged or not. Its liveness property requires that from every state a state is
-reachable in which no request is outstanding.
+reaches the TLB, the walk cache or a done response. It checks that an ended
+walk waits for at most the completions of the other ``WALK_SLOTS`` - 1 walk
+slots before its own install. On the L2 port it checks that the walk unit
+takes a response as an answer only for a fetch that the L2 controller took,
+that the L2 controller never holds two fetches with one id, and that a walk
+slot stays busy while its fetch is offered or outstanding, purged or not. Its
+liveness property requires that from every state a state is reachable in which
+no request is outstanding.
 
 Lookup pipeline model
 ---------------------
@@ -68,13 +70,11 @@ completion slot that entered the pipeline before a purge's acceptance may
 still answer done with a translation from before the purge. The model checks
 that such a slot writes its page and answers its walk's outcome, that one
 entering at or after acceptance writes nothing and answers retry, and that a
-written page is never answered retry. It also checks that an ended walk waits
-for at most the completions of the other ``WALK_SLOTS`` - 1 walk slots before
-the install unit takes its own. Progress is checked by invariants that hold in
-every state: each accepted request is in the pipeline or recorded in a walk,
-each busy entry has a walk, a reported completion or an install slot behind
-it, each finished walk has an entry to install, and a started initialization
-has its write slot granted or in the pipeline.
+written page is never answered retry. Progress is checked by invariants that
+hold in every state: each accepted request is in the pipeline or recorded in a
+walk, each busy entry has a walk, a reported completion or an install slot
+behind it, each finished walk has an entry to install, and a started
+initialization has its write slot granted or in the pipeline.
 
 Sizes and results
 -----------------
@@ -136,7 +136,8 @@ In the pipeline model the install unit is free again two cycles after it takes
 a completion, sooner than any walk slot can end again. An ended walk there
 waits for at most one other completion whatever order the finished walks are
 taken in, so its wait bound does not tell round robin from the lowest slot
-first.
+first. The walk message model, where an install can come at any time after its
+walk ends, tells them apart.
 
 The pipeline model treats every walk outcome other than done like a purged
 walk (no write, one response per requester), since the pipeline handles fault,

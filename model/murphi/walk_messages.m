@@ -47,6 +47,7 @@ type
     purged: boolean;
     status: status_t;
     stale: boolean;
+    passed: 0..WALK_SLOTS-1;
   end;
 
   message_r: record
@@ -81,6 +82,7 @@ var
   queued: 0..QUEUE;
   walk: array [walk_t] of walk_r;
   cache: translation_r;
+  last_installed: walk_t;
   l2_request: array [walk_t] of fetch_r;
   fetch_outstanding: array [walk_t] of boolean;
   l2_taken: array [walk_t] of fetch_r;
@@ -121,6 +123,7 @@ end;
 procedure finish(k: walk_t; status: status_t);
 begin
   walk[k].state := walk_reporting;
+  walk[k].passed := 0;
   if walk[k].purged then
     walk[k].status := retry;
   else
@@ -174,6 +177,7 @@ begin
   queued := 0;
   undefine cache;
   cache.valid := false;
+  last_installed := WALK_SLOTS - 1;
   purge_request := false;
   purging := false;
   requests_left := REQUESTS;
@@ -439,12 +443,34 @@ begin
 end;
 end;
 
--- install of one completion with the responses riding in its slot
+function next_completion(): walk_t;
+var
+  k: walk_t;
+begin
+  for n := 1 to WALK_SLOTS do
+    k := (last_installed + n) % WALK_SLOTS;
+    if walk[k].state = walk_reporting then
+      return k;
+    end;
+  end;
+  return last_installed;
+end;
+
+-- install of one completion with the responses riding in its slot, the
+-- finished walks taken round robin after the slot installed last
 ruleset k: walk_t do
 rule "install"
-  open_block() & walk[k].state = walk_reporting
+  open_block() & walk[k].state = walk_reporting & next_completion() = k
 ==>
 begin
+  for j: walk_t do
+    if j != k & walk[j].state = walk_reporting then
+      assert walk[j].passed < WALK_SLOTS - 1 "ended walk waits past the completions of the other slots";
+      walk[j].passed := walk[j].passed + 1;
+    end;
+  end;
+  last_installed := k;
+
   alias entry: table[k] do
     if !entry.busy then
       error "completion for a free walk-table entry";
