@@ -80,8 +80,8 @@ Sizes and results
 -----------------
 
 The results are from ``make model`` with Rumur 2025.02.02 at commit
-``1a1863d``, whose models are those of commit ``5ed5ee3``. Memory is the
-peak resident size of a second run of the same binaries.
+``f31f720``. Memory is the peak resident size of a second run of the same
+binaries.
 
 .. list-table::
    :header-rows: 1
@@ -102,17 +102,17 @@ peak resident size of a second run of the same binaries.
      - 3 L1 requests, 1 purge
      - 4 L1 requests, 1 hint, 1 purge
    * - states
-     - 6,894,748
-     - 8,458,046
+     - 12,069,714
+     - 8,934,559
    * - run time (4 threads)
-     - 110 s
-     - 158 s
+     - 214 s
+     - 161 s
    * - memory
-     - 551 MB
-     - 675 MB
+     - 824 MB
+     - 787 MB
 
 A retried request counts again against the bound. Every counterexample below
-needed at most three L1 requests. The walk message model spends about 33 s on
+needed at most three L1 requests. The walk message model spends about 83 s on
 the search and the rest on the liveness pass.
 
 What the models leave out
@@ -122,15 +122,16 @@ The models leave out the configuration reload and the APB crossings, which
 only gate the ports and have no walk state. A core reset loads every register
 of a model with its power-on value, drops the L2 and L1 traffic that share the
 reset, and so leads to the start state. It has no rule of its own because the
-liveness property would then hold trivially. No response can follow a reset
-in either model, because the requests it abandons are cleared with it.
+liveness property would then hold trivially. No answer to an abandoned request
+can follow a reset in either model, because those requests are cleared with
+it. A stray L2 response of the walk message model can arrive in the start
+state and is ignored like any other.
 
-The pipeline model has no liveness property. Rumur's liveness pass proved
-only a few hundred states per second on its 8.5 million states, far beyond
-the 300 s limit, so the progress invariants above take its place. They show
-that nothing waits on a missing event, but they do not prove that the hint
-unit is given a slot, which happens only when a granted port leaves its slot
-unused.
+The pipeline model has no liveness property. Rumur's liveness pass proved only
+a few hundred of its states per second, far beyond the 300 s limit, so the
+progress invariants above take its place. They show that nothing waits on a
+missing event, but they do not prove that the hint unit is given a slot, which
+happens only when a granted port leaves its slot unused.
 
 In the pipeline model the install unit is free again two cycles after it takes
 a completion, sooner than any walk slot can end again. An ended walk there
