@@ -179,9 +179,9 @@ which the miss handler's RTL must follow.
 * A fetch is outstanding from the cycle after the L2 controller takes it until
   its response arrives. A response in any other cycle, or with an id of no
   walk slot, is ignored.
-* A purged walk ends when its outstanding response arrives, whatever that
-  response holds, and its status is retry. A purged walk with no request
-  outstanding ends at once.
+* A purged walk ends when the response to its fetch arrives, whatever that
+  response holds, and its status is retry. A purged walk with no fetch
+  offered or outstanding ends at once.
 * A double-bit error marks the way uncorrectable and not valid in the miss's
   vectors.
 
