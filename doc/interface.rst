@@ -665,7 +665,8 @@ cycle the completion is taken is answered too. A done walk answers done with
 ``rsp_ra`` made of the frame and the requester's own va[11:0]. A fault or
 error walk answers fault or error and writes nothing. A purged walk answers
 retry and writes nothing. Whether a completion slot runs as purged is decided
-when it enters the pipeline.
+when it enters the pipeline, and a purge accepted in that cycle makes it
+purged.
 
 A level-3 leaf maps 1 GB and a level-2 leaf maps 2 MB. The 4 KB page of the
 request is installed, with frame {leaf frame[39:18], va[29:12]} or {leaf
@@ -729,7 +730,8 @@ the slot number. A fetch is offered with ``l2_req_valid`` and stays on the
 pins, valid high and unchanged, until ``l2_req_ready`` is high. The L2
 controller answers every fetch it took exactly once, by id and in any order.
 A fetch is outstanding from the cycle after it is taken until its response is
-on the pins. The block ignores a response whose id has no fetch outstanding. A purged walk
+on the pins. The block ignores a response whose id has no fetch outstanding,
+an id of ``WALK_SLOTS`` or more among them. A purged walk
 sends no new fetch, but a fetch already offered stays on the pins until it is
 taken, and its response is awaited.
 
@@ -1457,7 +1459,8 @@ lists.
      - Retry, in cycle 6. Slots that wait for a completion or hold a purged
        walk count as busy.
    * - Two walks end together.
-     - They are installed one at a time. Their order is free.
+     - They are installed one at a time, in turn by walk slot after the slot
+       taken last (section Install).
    * - Walk-cache lookup and fill at one index.
      - The order is free. Either way the walk returns the same translation.
    * - APB purge with a walk in flight.
