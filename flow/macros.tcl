@@ -88,6 +88,10 @@ set margin [expr {round($keep_out * $units)}]
 set reach [expr {round(max($keep_out, ($row_gap - $sensor_height) / 2 + 0.5) * $units)}]
 odb::dbBox_create [$block findInst u_sensor] $margin $reach $margin $reach
 odb::dbBlockage_create $block [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]
+# The router lets a wire's edge reach a few nanometres into an obstruction at its corner, so the
+# obstructions on M1 to M4 stand 0.2 um clear of the sensor on every side.
+set clear [expr {round(0.2 * $units)}]
 foreach layer {M1 M2 M3 M4} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {$left - $clear}] \
+    [expr {$bottom - $clear}] [expr {$right + $clear}] [expr {$top + $clear}]
 }
