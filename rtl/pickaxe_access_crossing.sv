@@ -5,6 +5,7 @@ module pickaxe_access_crossing
   input  logic                  apb_reset,
   input  logic                  clk,
   input  logic                  core_reset,
+  input  logic                  core_apb_reset,
   input  logic                  apb_held,
   input  logic                  test_enable,
 
@@ -30,9 +31,10 @@ module pickaxe_access_crossing
   logic request;
   logic request_sync;
   logic request_seen;
-  logic response_valid;
   logic acknowledge;
   logic acknowledge_sync;
+  logic discarded;
+  logic discarded_sync;
   logic launch;
   logic request_clock;
   logic response_clock;
@@ -40,9 +42,8 @@ module pickaxe_access_crossing
   // request, pclk side
   assign launch = start & !request & !acknowledge_sync;
 
-  // a core reset clears the response under an acknowledge already on its way, so such an answer is
-  // not taken and the request is raised again once the acknowledge has fallen
-  assign done = request & acknowledge_sync & response_valid;
+  // a discarded answer is not taken, and the request is raised again once the acknowledge has fallen
+  assign done = request & acknowledge_sync & !discarded_sync;
 
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
@@ -84,40 +85,54 @@ module pickaxe_access_crossing
     .q     (acknowledge_sync)
   );
 
+  pickaxe_synchronizer #(
+    .WIDTH (1)
+  ) u_discarded_sync (
+    .clk   (pclk),
+    .reset (apb_reset),
+    .d     (discarded),
+    .q     (discarded_sync)
+  );
+
   // acknowledge, clk side
+  // The APB side sees the acknowledge two pclk edges late, so a core reset that cleared it and the
+  // answer could let the APB side take an answer on the move. The core reset acts here only through
+  // the handshake instead. The acknowledge and the answer stay until the APB side drops its request,
+  // and a reset under the acknowledge marks the answer discarded, which crosses on its own
+  // synchronizer.
   pickaxe_synchronizer #(
     .WIDTH (1)
   ) u_request_sync (
     .clk   (clk),
-    .reset (core_reset),
+    .reset (core_apb_reset),
     .d     (request),
     .q     (request_sync)
   );
 
   assign request_seen = request_sync & !apb_held;
-  assign pending = request_seen & !acknowledge;
+  assign pending = request_seen & !acknowledge & !core_reset;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_apb_reset) begin
       acknowledge <= 1'b0;
+      discarded <= 1'b0;
     end else begin
       acknowledge <= request_seen & (acknowledge | serve);
+      discarded <= acknowledge & (discarded | core_reset);
     end
   end
 
   pickaxe_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (core_reset | serve),
+    .enable      ((core_reset & !acknowledge) | serve),
     .test_enable (test_enable),
     .gated_clk   (response_clock)
   );
 
   always_ff @(posedge response_clock) begin
     if (core_reset) begin
-      response_valid <= 1'b0;
       response <= '0;
     end else begin
-      response_valid <= 1'b1;
       response <= serve_response;
     end
   end

@@ -107,7 +107,11 @@ module pickaxe_apb_registers
   assign write_strobe = apb_psel & apb_penable & apb_ready & apb_pwrite;
   assign base_low_write = write_strobe & (apb_paddr == REG_DIR_BASE_LOW);
   assign base_high_write = write_strobe & (apb_paddr == REG_DIR_BASE_HIGH);
-  assign check_write = write_strobe & (apb_paddr == REG_CHECK_ENABLE);
+
+  // The APB side can take the core's answer to a CHECK_ENABLE write up to two pclk edges after a
+  // core reset, and the core's reload can read this copy from the next edge on, so the copy takes
+  // the write with the answer and not in the ready cycle.
+  assign check_write = transfer_done & apb_pwrite & (apb_paddr == REG_CHECK_ENABLE);
 
   // configuration copy
   always_ff @(posedge pclk) begin

@@ -147,6 +147,7 @@ module pickaxe_control
     .apb_reset      (apb_reset),
     .clk            (clk),
     .core_reset     (core_reset),
+    .core_apb_reset (core_apb_reset),
     .apb_held       (apb_held),
     .test_enable    (test_enable),
     .start          (access_start),
