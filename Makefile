@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pickaxe_mmu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench function model model-test cases early check-floorplan ci reset-states tests-1.1 scan-wiring picture scan-flush check-routed check-walkers power-sources signoff clock-report final-picture
+.PHONY: bench function model model-test cases early check-floorplan ci reset-states register-crossing tests-1.1 scan-wiring picture scan-flush check-routed check-walkers power-sources signoff clock-report final-picture
 
 # function group on the RTL
 bench:
@@ -31,7 +31,7 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(PLACED_ODB)
 
-ci: model-test reset-states function ci-flow
+ci: model-test reset-states register-crossing function ci-flow
 	bash scripts/reset_states.sh synthesized
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
 	python3 scripts/check_floorplan.py $(GLOBAL_PLACED_ODB)
@@ -39,6 +39,10 @@ ci: model-test reset-states function ci-flow
 # four-state reset check in Icarus, on the RTL as written and as elaborated
 reset-states:
 	bash scripts/reset_states.sh rtl elaborated
+
+# core reset swept across the register crossing's answer in Icarus, with a slow done path
+register-crossing:
+	bash scripts/check_register_crossing.sh
 
 # The power-on tests on release 1.1's RTL, where they are meant to fail. Each runs whatever the
 # others give, and the target fails if any of them fails.
