@@ -61,23 +61,23 @@ reason = "the APB side's synchronized reset enters the core through two flops, a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_access_crossing.request", "u_control.u_access_crossing.acknowledge", "u_control.u_reload_crossing.request", "u_control.u_reload_crossing.acknowledge"]
-reason = "four-phase request and acknowledge of the register and reload crossings, each through two flops"
+from = ["u_control.u_access_crossing.request", "u_control.u_access_crossing.acknowledge", "u_control.u_access_crossing.discarded", "u_control.u_reload_crossing.request", "u_control.u_reload_crossing.acknowledge"]
+reason = "four-phase request and acknowledge of the register and reload crossings, and the register crossing's mark of a discarded answer, each through two flops"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_access_crossing.request_index", "u_control.u_access_crossing.request_write", "u_control.u_access_crossing.request_data", "u_control.u_access_crossing.request_base", "u_control.u_access_crossing.request_refill"]
-reason = "an APB access, purge or refill held stable while its request is up, taken by the core after the synchronized request"
+reason = "an APB access, purge or refill loaded as its request rises and held while the request is up, taken by the core after the synchronized request and never while the core sees presetn low, which it does before the APB reset clears them"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_access_crossing.response", "u_control.u_access_crossing.response_valid"]
-reason = "the core's answer held stable while its acknowledge is up, taken by the APB side after the synchronized acknowledge"
+from = ["u_control.u_access_crossing.response"]
+reason = "the core's answer, loaded as the acknowledge rises and changed only by the next answer or by a core reset after the acknowledge has fallen, taken by the APB side after the synchronized acknowledge, and a core reset under the acknowledge marks the answer discarded through its own synchronizer instead of clearing it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_reload_crossing.reload_base", "u_control.u_reload_crossing.reload_check", "u_control.u_reload_crossing.reload_valid"]
-reason = "the APB copy of the configuration held stable while the reload acknowledge is up, taken by the core after the synchronized acknowledge"
+reason = "a snapshot of the APB copy of the configuration, loaded before the reload acknowledge rises and held while it is up, taken by the core after the synchronized acknowledge and never while the core sees presetn low, which it does before the APB reset clears it"
 
 # outputs fixed by the protocol
 [[allow]]
