@@ -919,7 +919,9 @@ While the core reloads its configuration after ``rst_n``, it answers a read
 at once, so STATUS can show config_valid low, and it holds a write until
 config_valid is high. A core reset during an access to a core register
 discards the core's answer, and the APB side sends the access again once the
-core is out of reset.
+core is out of reset. An answer that the APB side has begun to take when the
+reset acts is kept, so an access can still complete up to two ``pclk`` edges
+after the core reset, a read with the state from before it.
 
 .. list-table::
    :header-rows: 1

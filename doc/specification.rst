@@ -83,10 +83,22 @@ output is the AND of its registered grant and the raw reset pin. These four
 gates are the only places where a raw reset meets logic outside the
 synchronizers, and their paths are bounded as asynchronous inputs.
 
+The core side of the register crossing is the exception. Its request
+synchronizer, its acknowledge and its discard mark take ``core_apb_reset``,
+and its answer register is cleared by the core reset only while the
+acknowledge is low. A core reset therefore reaches the answer only through
+the handshake. While the acknowledge is up, a core reset sets the discard
+mark instead, and the core answers nothing while it is in reset.
+
 Only two things cross between the clock domains, the register access and
 configuration handshakes. Each is a four-phase request and acknowledge, both
 passed through ``pickaxe_synchronizer``, with the data held stable while the
-request is up. Besides them, the APB side's synchronized reset is carried
+request is up. The register access also carries the discard mark from
+``clk`` to ``pclk`` through a synchronizer of its own. The APB side takes the
+core's answer when it sees the acknowledge and not the discard mark, both
+synchronized, and the answer stays unchanged until the acknowledge falls,
+which the APB side waits for before its next request. A discarded answer is not taken,
+and the access is sent again once the acknowledge has fallen. Besides them, the APB side's synchronized reset is carried
 into ``clk`` to hold the core off, as described below.
 
 Either reset may rise first at power-on. The core watches the ``presetn`` pin
@@ -852,6 +864,11 @@ The project's own scripts cover what the command does not measure.
      - A pattern passes through each of the nine chains.
    * - four-state reset simulation (Icarus)
      - No control output is unknown after reset.
+   * - register crossing sweep (Icarus)
+     - With 0.2 ns more delay on the crossing's done path than on its data,
+       a core reset swept over one ``pclk`` period across the edge that takes
+       a read, a refill and a write tears no answer, and both configuration
+       copies end equal in an allowed state.
    * - floorplan check
      - Utilization, sensor keep-out and its routing blockage, pin sides,
        macro orientation, chains and routing layers of the placed design.
@@ -864,7 +881,7 @@ The project's own scripts cover what the command does not measure.
 
 CI runs ``signoff run --only lock,design,bench,coverage,mutants``, the
 four-state reset checks on both forms of the RTL and on the synthesized
-netlist, the flow through global placement, the floorplan check and
+netlist, the register crossing sweep, the flow through global placement, the floorplan check and
 ``signoff run --early`` on every landing. ``make signoff`` rebuilds the block
 from a clean checkout to GDS and runs the command and the scripts. A target
 that is not yet met stands in ``signoff/pending`` with its figure.
