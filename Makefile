@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/pickaxe_mmu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench function model model-test cases early check-floorplan ci reset-states register-crossing tests-1.1 scan-wiring picture scan-flush check-routed check-walkers power-sources signoff clock-report final-picture
+.PHONY: bench function model model-test cases early check-floorplan ci reset-states register-crossing tests-1.1 tests-2.0 scan-wiring picture scan-flush check-routed check-walkers power-sources signoff clock-report final-picture
 
 # function group on the RTL
 bench:
@@ -54,6 +54,18 @@ tests-1.1:
 	signoff run $(CONFIG) -D design=$(RELEASED_SOURCE).json -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_1.1 || status=1; \
 	RESET_STATES_BUILD=$(CURDIR)/build/reset_states_1.1_rtl bash $(RELEASED_SOURCE)/scripts/check_reset_states.sh || status=1; \
 	RESET_STATES_BUILD=$(CURDIR)/build/reset_states_1.1_elaborated bash $(RELEASED_SOURCE)/scripts/check_reset_states.sh --elaborated || status=1; \
+	exit $$status
+
+# The repairs' tests on release 2.0's RTL before the repairs, commit ebbac4d, where the bench's
+# directed cases stray_responses, purged_install and fair_completion and the register crossing
+# sweep are meant to fail. Both run whatever the other gives, and the target fails if either fails.
+UNREPAIRED_COMMIT = ebbac4d
+UNREPAIRED_SOURCE = build/unrepaired_2_0
+tests-2.0:
+	bash scripts/released_source.sh $(UNREPAIRED_SOURCE) $(UNREPAIRED_COMMIT)
+	status=0; \
+	signoff run $(CONFIG) -D design=$(UNREPAIRED_SOURCE).json -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_2.0 || status=1; \
+	REGISTER_CROSSING_BUILD=$(CURDIR)/build/register_crossing_2.0 bash $(UNREPAIRED_SOURCE)/scripts/check_register_crossing.sh || status=1; \
 	exit $$status
 
 # layout pictures for runs/, of the placed design and of the final layout
