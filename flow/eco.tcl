@@ -96,43 +96,6 @@ foreach name [lsort -unique $slow_drivers] {
 }
 utl::info FLW 948 "[llength [lsort -unique $slow_drivers]] drivers of pins over their slew limits, $slew_swaps swapped to their fastest flavour"
 
-# A clock buffer still over the limit in its fastest flavour takes the next larger buffer of that
-# flavour, up to three steps. In release 2.0's first build two BUFx12 leaf drivers of 18 registers
-# each stayed at 65 ps here (61.7 ps at sign-off) after the swap. The larger cell changes its
-# footprint, so legalisation may move it and its nets are routed again.
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-set upsized 0
-for {set round 0} {$round <= 3} {incr round} {
-  set over {}
-  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
-    if {[get_property $pin slew_max] > $clock_slew_limit} {
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-      if {$driver ne ""} {
-        lappend over [get_full_name [get_cells -of_objects $driver]]
-      }
-    }
-  }
-  set changed 0
-  foreach name [lsort -unique $over] {
-    set cell [get_cells $name]
-    if {$round < 3 && [regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> size flavour]} {
-      set index [lsearch -exact $buffer_sizes $size]
-      if {$index >= 0 && $index + 1 < [llength $buffer_sizes]} {
-        set larger [lindex $buffer_sizes [expr {$index + 1}]]_ASAP7_75t_$flavour
-        if {[get_lib_cells -quiet */$larger] ne ""} {
-          replace_cell $cell [lindex [get_lib_cells */$larger] 0]
-          incr changed
-        }
-      }
-    }
-  }
-  incr upsized $changed
-  if {!$changed} {
-    break
-  }
-}
-utl::info FLW 951 "$upsized clock buffer steps to a larger size, [llength [lsort -unique $over]] drivers of register clock pins left over $clock_slew_limit ps"
-
 # Setup misses are repaired by threshold swaps alone, made here rather than by the resizer, whose
 # swaps sent the cells' nets through global routing again and dropped their detailed wires. Each
 # round takes the cells on every path under the margin one flavour faster.
@@ -339,4 +302,14 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
 }
 utl::info FLW 947 [format "extracted after the repair: worst setup slack %.1f ps, worst hold slack %.1f ps" [worst max] [worst min]]
+
+# register clock slew as routed
+set slowest 0
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  if {[get_property $pin slew_max] > $slowest} {
+    set slowest [get_property $pin slew_max]
+    set slowest_pin [get_full_name $pin]
+  }
+}
+utl::info FLW 952 [format "extracted after the repair: slowest register clock pin %.1f ps at %s" $slowest $slowest_pin]
 report_checks -path_delay min -group_path_count 3 -fields {input_pin} -digits 1
