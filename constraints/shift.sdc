@@ -29,9 +29,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # The arrays have only a typical view, and the sensor's three views carry the one set of figures
 # that the requirements give, so the delay and check arcs of both carry twice the usual derate.
+# A setup or hold check is harder when it grows, so both bounds of the check derate are above 1.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */td_sensor}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */td_sensor}]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */td_sensor}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */td_sensor}]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */td_sensor}]
 
 source /opt/signoff/sdc.tcl
