@@ -123,6 +123,53 @@ ran both targets side by side under ``-j``. The build of 2.0 makes the same
 call, so ``flow/flow.mk`` now runs the final report and the stream in two
 calls.
 
+The routed-block ECO stage
+--------------------------
+
+The line that the stage reported was the closing brace of the hold repair,
+not ``global_route -start_incremental``. Probe runs of the stage's script on
+the same routed database, through the flow's own command line with its
+``DONT_USE_CELLS`` and three corners, at 4 and at 8 threads, showed the
+stop in the hold repair. After the slew swaps of three clock drivers the
+worst hold slack read -1.2 ps, and ``repair_timing -hold`` stopped with
+EST-0104. It stopped the same way with ``global_route -start_incremental``
+after the repair instead of before it, with placement estimates in place of
+the global-route ones, and with the parasitics source set by hand, and a
+plain ``insert_buffer`` stopped the same way. With the extracted parasitics
+alone, and no ``estimate_parasitics``, the repair inserted one hold buffer.
+Commit ``940aa78`` makes that change, and the build resumed at the ECO stage
+on it::
+
+   [INFO FLW-0942] repaired: worst setup slack 5.7 ps, worst hold slack 2.3 ps
+   [INFO FLW-0944] 2 nets to route: _02710_ net10344
+
+The sign-off run of ``make signoff`` then failed every check that has a
+row in ``signoff/pending``, each with "nothing fails under the pending row".
+Two misses remained beside them. Clock slew at TT read 61.7 ps on 8 of
+6,603 register clock pins, behind two BUFx12 leaf drivers of 18 registers
+each that the stage had already swapped to their fastest flavour. The
+project's routed check found one M2 wire of net ``_00376_`` reaching 3 by
+9 nm into the sensor's corner::
+
+   fail slew/func/TT: 61.708 ps (at most 60), u_translate.u_miss.g_entry[5].u_entry.uncorrectable_ways[2]$_SDFFE_PN0P_/CLK; 8 of 6603 pins over
+   FAIL  sensor area wires: 1 signal nets on M1 to M4 over the sensor: _00376_ (M2)
+
+The obstructions over the sensor covered its outline exactly, and the
+router let a wire's edge reach a few nanometres into one at its corner.
+Commit ``02ac63d`` stands them 0.2 um clear of the sensor, which needs a new
+floorplan, so it takes effect in the next layout (record "Repairs of the
+walk unit, the install path and the register crossing"). For the slew, the
+stage was given a step to the next larger buffer for a clock driver still
+over its limit after the swap. Three steps took both drivers to BUFx24, and
+sign-off then read 84.2 ps at TT on 12 pins. One step took them to BUFx12f,
+and the stage's own reading of the extracted block after its route rose from
+65.3 to 73.0 ps at the same pin. The larger cell moved its pins, so its leaf
+net was routed again by the stage, and that route was worse than the one
+the router had made with the tree. The step was taken out again, and the
+stage now reports its slowest register clock pin after the route::
+
+   [INFO FLW-0952] extracted after the repair: slowest register clock pin 73.0 ps at u_translate.u_miss.g_entry[5].u_entry.uncorrectable_ways[2]$_SDFFE_PN0P_/CLK
+
 What failed or went unchecked
 -----------------------------
 
