@@ -182,3 +182,9 @@ and hold at SS and FF, cells, SLVT share, clock slew, port registers, drop
 on ``VDD``, ``VSS`` and ``VDD_SNS``) wait on that final database. Hold
 buffers after the tree rose from release 1.0's 1,050 to 1,684, and the cause
 was not read.
+
+The resumed build at ``940aa78`` reached a final database, with the two
+misses above. The next layout, with the repairs of the record "Repairs of
+the walk unit, the install path and the register crossing" and the
+obstructions clear of the sensor, replaced it, so the checks named above were
+run there and not on this one.

@@ -293,3 +293,29 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 0 (router)
      - 35,428
      - "Release 2.0, first build"
+   * - release 2.0 at ``940aa78``, the build of ``41480aa`` resumed at the
+       routed-block stage with its hold repair on the extracted wires alone
+     - GDS and sign-off, which failed on clock slew (61.7 ps at TT) and the
+       pending rows, and the routed check on one M2 wire edge over the
+       sensor
+     - 6
+     - 0 (worst slack +5.7)
+     - 0
+     - +2.3 after the stage
+     - 0
+     - 0 (router)
+     - 35,428
+     - "Release 2.0, first build"
+   * - repairs build at ``24439b1``, ``make signoff`` on a clean clone with
+       an empty ``build/``
+     - GDS and sign-off with ``--record``, 28 checks passing and clock slew
+       failing at 107.5 ps, every own check passing
+     - 6
+     - 0 (worst slack +18.0)
+     - 0
+     - +1.6 at FF
+     - 0
+     - 0 (router and deck)
+     - 35,428
+     - "Repairs of the walk unit, the install path and the register
+       crossing"
