@@ -176,5 +176,8 @@ The cause in the tree stage was not read, and the miss stands in
 
 What was not run on this block: ``signoff run --release``, ``make views``,
 the LEF comparison with release 1.2, the scan wiring length and the
-checksums. A plain ``make signoff`` with the clock slew row in
-``signoff/pending`` was not run either.
+checksums. ``make signoff`` at commit ``73b2c5f`` in the same clone, with the
+clock slew row in ``signoff/pending`` and the recorded figures, ended with
+exit status 0::
+
+   SIGNOFF OPEN pickaxe_mmu (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, faults
