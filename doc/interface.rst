@@ -648,7 +648,9 @@ victim is the lowest way marked uncorrectable in the entry, else the lowest
 way marked invalid, else the way named by a 3-bit round-robin counter. The
 counter is reset to 0 by ``rst_n``. A completion that will write into a full
 set takes the way that the counter names and advances it by one, so way 0 is
-the first after ``rst_n``. The marks are those seen by the lookup
+the first after ``rst_n``. The counter advances when the completion is taken,
+the cycle before its slot enters, so it has also advanced for a completion
+that a purge then makes purged. The marks are those seen by the lookup
 that allocated the entry, in which a way with a double-bit error counts as
 uncorrectable and not valid, with the updates below. The victim is chosen
 from them at edge 1 of the install slot.
@@ -920,8 +922,8 @@ at once, so STATUS can show config_valid low, and it holds a write until
 config_valid is high. A core reset during an access to a core register
 discards the core's answer, and the APB side sends the access again once the
 core is out of reset. An answer that the APB side has begun to take when the
-reset acts is kept, so an access can still complete up to two ``pclk`` edges
-after the core reset, a read with the state from before it.
+reset acts is kept, so an access can still complete up to the third ``pclk``
+edge after the core reset acts, a read with the state from before it.
 
 .. list-table::
    :header-rows: 1
@@ -1496,7 +1498,8 @@ lists.
      - The clear acts first. The log holds the event and a counter reads 1.
    * - ``rst_n`` alone.
      - Everything in the core is abandoned with no response. The APB side
-       goes on. A core-register access waits until the core is out of reset.
+       goes on. A core-register access waits until the core is out of
+       reset, but for an answer that the APB side keeps.
    * - ``presetn`` alone.
      - Translations, walks and hints go on unchanged. The APB registers are
        refilled from the core, so DIR_BASE reads the base in use and a base
@@ -1517,8 +1520,10 @@ lists.
    * - Access in the first cycle after ``presetn`` ends.
      - The APB access waits for the refill and completes normally.
    * - APB access to a core register while the core is in reset.
-     - ``apb_pready`` stays low until the core is out of reset and answers.
-       An access that the reset caught half done is sent again. A read
-       returns the core's state after the reset, and a write acts on it once
-       config_valid is high. A COMMAND write made then is accepted after the
+     - ``apb_pready`` stays low until the core is out of reset and answers,
+       but for an answer that the APB side keeps (section APB registers),
+       which completes with the state from before the reset. Any other access
+       that the reset caught half done is sent again. A read then returns the
+       core's state after the reset, and a write acts on it once config_valid
+       is high. A COMMAND write made then is accepted after the
        reload and initialization, and a second initialization follows.
