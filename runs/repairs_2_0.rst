@@ -181,3 +181,36 @@ clock slew row in ``signoff/pending`` and the recorded figures, ended with
 exit status 0::
 
    SIGNOFF OPEN pickaxe_mmu (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, faults
+
+Two corrections to the interface specification
+-----------------------------------------------
+
+Two sentences of the interface specification described these repairs
+differently from what the RTL does. In both the behaviour meets the
+requirements, so the documents were corrected and the RTL was left as it is.
+No test or layout was run for them.
+
+A kept APB answer. In the block as a whole, an ERROR_LOG read with an event
+in the log (0x830000EF) was answered by the core, whose acknowledge rose on
+``clk`` at about 1118 ns. ``rst_n`` fell at about 1124 ns and the core reset
+acted at the ``clk`` edge of 1126 ns, setting the discard mark under the
+acknowledge. The acknowledge had reached its ``pclk`` synchronizer at the
+edge of 1125 ns and the discard mark reached its own at 1135 ns, so the APB
+side took the answer at 1145 ns and the access completed at 1155 ns, the
+third ``pclk`` edge after the reset acted. By the handshake that is the
+latest, since the acknowledge rises at the latest in the last ``clk`` cycle
+before the reset acts and the discard mark at the acting edge. The sentence
+had counted the edge of the take. Section APB registers now gives the third
+edge, and the two rows of the table of meeting requests that said an access
+always waits for the core name the kept answer as the exception.
+
+The round-robin counter under a purge. With set S full, a D-port miss to a
+new page of S walked and ended done, and a COMMAND write of 1 accepted in
+the cycle of the take or the next made its completion slot purged. The slot
+answered retry and wrote nothing, but the counter had advanced, because the
+install unit advances it at the take from the walk table's status, before
+the purge decision made as the slot enters. The next install into the full
+set then replaced the way after the one that the rule named. No requirement
+sets a victim policy, so section Install now says that the counter advances
+when the completion is taken, and so also for a completion that a purge then
+makes purged.
