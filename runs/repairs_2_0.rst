@@ -190,7 +190,8 @@ differently from what the RTL does. In both the behaviour meets the
 requirements, so the documents were corrected and the RTL was left as it is.
 No test or layout was run for them.
 
-A kept APB answer. In the block as a whole, an ERROR_LOG read with an event
+A kept APB answer. In a simulation of the whole block, which is not among
+the project's tests, an ERROR_LOG read with an event
 in the log (0x830000EF) was answered by the core, whose acknowledge rose on
 ``clk`` at about 1118 ns. ``rst_n`` fell at about 1124 ns and the core reset
 acted at the ``clk`` edge of 1126 ns, setting the discard mark under the
@@ -204,7 +205,8 @@ had counted the edge of the take. Section APB registers now gives the third
 edge, and the two rows of the table of meeting requests that said an access
 always waits for the core name the kept answer as the exception.
 
-The round-robin counter under a purge. With set S full, a D-port miss to a
+The round-robin counter under a purge. In another simulation outside the
+project's tests, with set S full, a D-port miss to a
 new page of S walked and ended done, and a COMMAND write of 1 accepted in
 the cycle of the take or the next made its completion slot purged. The slot
 answered retry and wrote nothing, but the counter had advanced, because the
