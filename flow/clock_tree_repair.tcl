@@ -89,10 +89,69 @@ foreach inst [$block getInsts] {
   dict lappend leaf_groups "[$net getName] $depth" $inst
 }
 
+# Where every leaf of a region was legalised on the same side of an array, regrouping finds no
+# nearer leaf. On the repairs build the miss entries' leaves stood at x 83 um, east of slice 1's
+# data array, and reached registers at x 38 um (107.5 ps of clock slew at TT). Such a leaf moves
+# onto the register of its own from which the farthest one is nearest, when that shortens its
+# reach by 10 um, before the regrouping and again after it. The final detailed placement
+# legalises it there.
+proc centre_leaves {block least_gain} {
+  set centred 0
+  set longest 0
+  foreach inst [$block getInsts] {
+    if {![tree_buffer $inst]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set places {}
+    set leaf 1
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        if {[tree_buffer [$iterm getInst]]} {
+          set leaf 0
+        }
+        lappend places [list $iterm [pin_at $iterm]]
+      }
+    }
+    if {!$leaf || [llength $places] == 0} {
+      continue
+    }
+    set reach_now 0
+    foreach place $places {
+      set reach_now [expr {max($reach_now, [distance [lindex $place 1] [pin_at $output]])}]
+    }
+    set best {}
+    set best_reach $reach_now
+    foreach candidate $places {
+      set reach 0
+      foreach place $places {
+        set reach [expr {max($reach, [distance [lindex $place 1] [lindex $candidate 1]])}]
+      }
+      if {$reach < $best_reach} {
+        set best [lindex $candidate 0]
+        set best_reach $reach
+      }
+    }
+    if {$best ne {} && $best_reach < $reach_now - $least_gain} {
+      lassign [[$best getInst] getLocation] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr centred
+      set longest [expr {max($longest, $reach_now)}]
+    }
+  }
+  return [list $centred $longest]
+}
+
 set units [$block getDbUnitsPerMicron]
 set far_register [expr {30 * $units}]
 set least_gain [expr {10 * $units}]
 set leaf_fanout 24
+
+lassign [centre_leaves $block $least_gain] centred longest_centred
+utl::info FLW 925 [format "%d leaves moved among their registers before regrouping, the longest reach before %.1f um" \
+  $centred [expr {double($longest_centred) / $units}]]
+
 set regrouped 0
 set longest_before 0
 set longest_after 0
@@ -157,6 +216,10 @@ dict for {group leaves} $leaf_groups {
 }
 utl::info FLW 924 [format "%d registers moved to a nearer leaf of their tree, longest leaf reach %.1f um before, %.1f um after" \
   $regrouped [expr {double($longest_before) / $units}] [expr {double($longest_after) / $units}]]
+
+lassign [centre_leaves $block $least_gain] centred longest_centred
+utl::info FLW 926 [format "%d leaves moved among their registers after regrouping, the longest reach before %.1f um" \
+  $centred [expr {double($longest_centred) / $units}]]
 
 # Each array's clock pin (25 fF) loads a leaf like fifty flops, which made the first trial
 # clock the arrays about 110 ps after their registers. Each array gets a leaf buffer of its own
