@@ -188,3 +188,9 @@ misses above. The next layout, with the repairs of the record "Repairs of
 the walk unit, the install path and the register crossing" and the
 obstructions clear of the sensor, replaced it, so the checks named above were
 run there and not on this one.
+
+The leaf-centring build of the record "Clock leaves beside the arrays"
+closed clock slew and met one new miss, data slew at FF on one walker net.
+Its LEF comparison with release 1.2 passed and its scan wiring was measured
+there. ``signoff run --release``, ``make views`` and the checksums of 2.0
+were still not run.

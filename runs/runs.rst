@@ -319,3 +319,27 @@ global route's row uses the global-routing parasitics of the flow's own report.
      - 35,428
      - "Repairs of the walk unit, the install path and the register
        crossing"
+   * - leaf-centring build at ``f0bec2f``, the repairs build's placement
+       with the tree stage and every later stage run again
+     - GDS and sign-off with ``--record``, ``SIGNOFF OPEN`` on data slew at
+       FF (325.6 ps against 320 on 5 pins), clock slew 32.8 ps at TT
+     - 6
+     - 0 (worst slack +15.2)
+     - 0
+     - +2.2 at FF
+     - 0
+     - 0 (router)
+     - 35,428
+     - "Clock leaves beside the arrays"
+   * - the leaf-centring build with ``repair_design`` in the routed-block
+       stage, not kept
+     - GDS and sign-off, data slew 330.7 ps at FF and four corner-spacing
+       markers against held nets
+     - 6
+     - 0 (worst slack +11.0 in the stage)
+     - 0
+     - +2.2 in the stage
+     - 0
+     - 4 (sign-off's routing check)
+     - 35,428
+     - "Clock leaves beside the arrays"
