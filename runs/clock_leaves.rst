@@ -1,5 +1,5 @@
 Clock leaves beside the arrays
-=============================
+==============================
 
 The repairs build missed clock slew at TT, 107.5 ps against 60 on 107
 register clock pins of the miss entries. This record finds the cause in the
